@@ -1,0 +1,30 @@
+# Scouting stream unit, slice level: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 46000                     # twice the slice estimate of 23,000
+
+[limits]
+ir_drop_pct = 1.0                 # the slice's share of the 3% budget; the top holds the other 2%
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.2
+
+[[goal]]
+figure = "bench_sustained_slots_per_crossing"
+min = 44.0
