@@ -482,7 +482,8 @@ A slice sends ``wc_valid`` for every crossing, at most four cycles after the
 crossing's last beat reaches its ``in_*`` ports, so the count reaches the index
 writer within 8 cycles of the last beat at the top's pins.
 
-A ring frame moves one node per cycle. A slice node whose frame has ``valid``
+A ring frame takes two cycles through each slice, between registers at both
+ports, and one cycle through the top's node. A slice node whose frame has ``valid``
 high, ``done`` low and ``node`` equal to 1 performs the access, sets ``done``,
 and sets ``error`` for an unmapped register; a read puts the value in ``data``.
 Every slice passes ``node`` on less one (never below zero), so slice k serves

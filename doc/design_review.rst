@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a case that fails. The
+second table holds the cases of a later review of the plan. The last column
+names the bench run (``+test=...`` of the top-level testbench) or the run record
+that covers the finding.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 24-beat record at 26-cycle spacing ends at cycle 23. With the index
+       write at the next start plus 5 (cycle 31), the input stage, the slice and
+       the capture put the count at the writer in cycle 32 or 33, after the
+       entry was written. Two one-beat records in a row also overwrote a single
+       holding register.
+     - high
+     - The 8 cycles run from the last beat at the pins to the capture register
+       (1 input stage, at most 4 in the slice, 1 route, 1 capture, 1 spare). The
+       count comes from the object count at the record's end. Two holding
+       registers per slice by crossing parity. Write slot at the next start
+       plus 10.
+     - ``+test=index_timing``, every index entry checked; assertion on the
+       budget in the index writer
+   * - R2
+     - Occupancy 45, 45, 45, 41 with a CRC trailer beat needs 106 beats in
+       105.6 cycles, so the backlog grows and truncation starts after about
+       4,600 crossings.
+     - high
+     - CRC-32 on the write side, stored in the header; no trailer. 25.5 beats a
+       crossing in the worst pattern, packets back to back.
+     - ``+test=sustained_workload`` (figure ``sustained_slots_per_crossing``)
+   * - R3
+     - A 40 ps clock offset for the buffer macros, built from buffers at SS, is
+       about 24 ps at FF, so the macros' 50 ps hold failed at about 640 pins a
+       slice.
+     - medium
+     - The offset is specified at FF (at least 45 ps) and checked at FF with
+       OCV and the typical-only derate before routing.
+     - hold at FF in the slice's clock-tree run (run records)
+   * - R4
+     - A core reset while the slice node's clock gate is closed left counters,
+       credits and ``link_valid`` with old values, since the gated flops saw no
+       edge.
+     - high
+     - Every clock gate's enable includes the synchronised reset.
+     - ``+test=resets``; the four-state reset simulation
+   * - R5
+     - A core reset while a read frame was on the ring replayed the read and
+       answered OK with a cleared count; a one-cycle acknowledge could be missed
+       by the ring clock and a write replayed.
+     - high
+     - Four-phase level handshake, reset states passed across, a side that sees
+       the other in reset drops its transfer and answers with an error, new
+       requests only once the other side's signal is seen low. Minimum reset
+       length of four ring clock periods.
+     - ``+test=reset_sweep``
+   * - R6
+     - With index credits withheld for 1.2 orbits, the reader resumed under the
+       old orbit's marker, so part of the next orbit went out labelled with the
+       old orbit and again later.
+     - medium
+     - An overtaken reader moves past the overwritten entry and sends a gap beat
+       with the resume bx and the number skipped.
+     - ``+test=credit_starve``
+   * - R7
+     - With 50% budgets at both slice ports, 27 ps remained for the ring hop over
+       a slice, and the return from slice 3 gave a 550 ps transition.
+     - medium
+     - Ring and word-count ports at 75% (a quarter of the period inside the
+       slice); the return leg runs down channel 2-3 and the south strip with
+       two pipeline registers.
+     - flat timing across the hierarchy (not yet run)
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset alone with 40 beats unreturned: a credit count reloaded to
+       the receiver's depth overflows it, and a count starting at zero loses the
+       returns made during the reset, so the link loses capacity for good.
+     - high
+     - Credits are zero after reset and returns are ignored until the host loads
+       the depth through ``LINK_CREDITS`` or ``IDX_CREDITS``.
+     - ``+test=resets``
+   * - S2
+     - Ten empty crossings then one of 8 objects reported 13 words in the index,
+       against 4 words in the stream.
+     - high
+     - An empty crossing counts 1 when it opens a run word and 0 when it extends
+       one, with the empty flag; lost crossings have their own flag.
+     - ``+test=index_timing``, ``+test=sustained_workload``
+   * - S3
+     - A core reset just after the acknowledge entered the ring side's
+       synchroniser cleared the read data, and the host got 0 with an OK.
+     - high
+     - The core side's response registers have no reset and load only with a new
+       response.
+     - ``+test=reset_sweep``
+   * - S4
+     - With only ``idx_last`` as sideband, gap and orbit marker beats could be
+       read as entries.
+     - medium
+     - Control beats have count code 31 in slice 0's field (counts end at 25)
+       and a type field; the orbit number follows in a second beat.
+     - ``+test=credit_starve``
+   * - S5
+     - An asynchronous reset assertion reached synchronous-reset D logic and
+       clock gate enables inside their setup windows, untimed.
+     - high
+     - Both assertion and release pass through the domain's synchroniser, so
+       every reset path is timed; the synchroniser's cycles are in each reset's
+       minimum length.
+     - timing of the reset paths at sign-off; ``+test=resets``

@@ -1,0 +1,323 @@
+Scouting stream unit: specification
+===================================
+
+The scouting stream unit records every bunch crossing of the global trigger,
+accepted or not, and sends it to the scouting DAQ. The chip has one unit. It is
+built in ASAP7 as two levels: the slice ``scout_slice``, hardened once and
+placed four times (``u_slice0`` to ``u_slice3``, west to east), and the top
+``scout_unit``. The core runs at 1.06 GHz (943 ps) at the slow corner (SS,
+0.63 V, 100 C). The register ring's host port has its own 100 MHz clock.
+
+What is seen at the ports and registers is specified in the interface
+specification of this repository (*Interface of the scouting stream unit*).
+This page covers the structure, the clocks, the floorplan and the budgets, and
+derives the main sizes and margins.
+
+Data flow
+---------
+
+Each slice takes one 256-bit trigger stream of four 64-bit slots a beat. A
+crossing's record has up to 24 beats (96 slots), and a record starts every 26.4
+cycles on average, which is the 40.08 MHz crossing rate. The stream is never
+stalled.
+
+.. list-table:: Slice pipeline
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0 input
+     - registers ``in_*`` at the slice's south edge
+   * - S1 classify
+     - marks each slot occupied or empty in the registered ``slot_occupied[3:0]``,
+       applies the framing rules, and builds the mask and object count
+   * - S2 compact
+     - moves the occupied slots of the beat to the low lanes and counts them;
+       the record's end, with its object count and mask, leaves here
+   * - S3 pack
+     - rotates the compacted objects by the fill level and merges them into the
+       512-bit merge register; four objects or more make a word
+   * - S4 write
+     - one buffer write a cycle: data words, the back-patched header or a run
+       word
+   * - read and link
+     - reads committed words and sends each as two 128-bit beats under credits
+
+``slot_occupied`` is a registered cut on purpose. Only its cone decides what
+counts as an object, so a change to the empty-slot rule touches a few dozen
+cells beside the classifier and leaves the rest of the slice alone.
+
+The fill level, the rotator select and the merge register form a loop of one
+cycle, since a beat arrives every cycle. We keep the fill level one-hot and
+replicate its register, one copy for each group of about 64 merge flops. Each
+copy computes the same next state from the same inputs, so the select reaches
+its flops without a buffer tree.
+
+The top registers every trigger input once, in an input stage under each slice's
+column. Its crossing timer numbers the crossings (bx 0 to 3563) and orbits,
+checks the start spacing and the orbit length, and sends ``in_start``,
+``in_bx`` and ``in_orbit`` to all slices with the first beat. The index writer
+collects each slice's word count per crossing and stores it in the orbit index,
+two ``fakeram7_2048x39`` macros, from which the index reader streams on the
+32-bit index link.
+
+Buffer
+~~~~~~
+
+The slice's buffer is eight ``fakeregfile_128x64`` macros: four 64-bit lanes by
+two banks of 128 words, 256 words of 256 bits. ``BUFFER_DEPTH`` (128, 256 or
+512) sets the number of banks. The writer reserves the header's address when a
+record opens, writes the data words after it, and writes the header last, with
+the CRC-32 computed on the write side. The commit pointer then moves past the
+record, and the reader only reads committed words, so a read never meets a
+write to the same address and the link needs no trailer beat.
+
+The buffer's depth sets the burst tolerance. A full crossing is 25 words, so
+256 words hold about ten full crossings while the link is behind.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+A record of n objects takes ceil(n/4) + 1 words, two link beats each. At an
+average of 44 of 96 slots the worst common pattern is 45, 45, 45, 41, which
+needs
+
+   2 x (13 + 13 + 13 + 12) / 4 = 25.5 beats a crossing,
+
+against 26.4 cycles a crossing, so the link is 96.6% busy. Random occupancy at
+the same mean rounds up less often and needs about 24.75 beats. With a trailer
+beat for the CRC the pattern would need 27.5 beats and the buffer would fill
+without bound, which is why the CRC sits in the header.
+
+The link sends only while it holds credits, and a credit comes back one round
+trip after its beat. The receiver must grant at least as many credits as the
+round trip in cycles, or the link idles while words are waiting.
+
+Word-count budget
+~~~~~~~~~~~~~~~~~
+
+The index writer stores the entry of crossing c on a fixed slot, 10 cycles
+after the start of crossing c+1. The latest that a record can end is beat 23,
+with the next start at cycle 26, so the slot is at cycle 36. The eight cycles
+from the last beat at the top's pins to the writer's capture register are spent
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - top input stage
+     - 1
+   * - slice, from ``in_*`` to ``wc_*`` (S0, S1, the record's end, the count register)
+     - 4
+   * - route to the index writer (one pipeline register, the same for all slices)
+     - 1
+   * - capture register
+     - 1
+   * - spare
+     - 1
+
+A record ending at cycle 23 has its counts captured by cycle 31, five cycles
+ahead of the write at cycle 36. The count comes from the object count at the
+record's end, as ceil(objects / 4) + 1, so it does not wait for the writes. The
+writer holds two crossings' counts per slice, chosen by crossing parity
+(``wc_parity``), so that one-beat records back to back can't overwrite a count
+before its entry is written.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - drives
+   * - ``core_clk``
+     - 943 ps (func), 10 ns (shift)
+     - top port
+     - everything but the ring's host side
+   * - ``ring_clk``
+     - 10 ns
+     - top port
+     - the ring master's host side
+
+The two clocks are asynchronous. Their only crossing is the ring master's
+four-phase handshake with its data held stable, and the two reset-state
+synchronisers. These paths have a ``set_max_delay`` of one core period with
+``-ignore_clock_latency`` and no hold check.
+
+There are two modes, ``func`` and ``shift``. In shift mode ``scan_en`` is 1,
+both clocks run at 100 MHz, and every clock gate's test enable follows
+``scan_en``. The uncertainty is 28 ps for setup and 8 ps for hold in both modes.
+Cells and nets are derated by 5% early and late, and the macros, which have a
+typical view only, by 10%.
+
+Clock trees
+~~~~~~~~~~~
+
+The slice builds its own tree from its ``core_clk`` pin. The buffer macros'
+clock pins hang early on the register tree, by at least 45 ps at the fast corner
+(about 75 ps at the slow one). The macros need 50 ps of hold at their inputs at
+every corner, and the early clock buys that hold without hundreds of delay
+cells, while their writes have over 700 ps of setup slack to spare. The offset
+shrinks with buffer delay at the fast corner, so it is sized and checked there.
+
+The top's tree drives the four slice clock pins, the top's flops and the index
+macros, balanced against the insertion delay in the slice's timing model.
+
+Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
+link output stage, the header and mask registers and the ring nodes. Every gate
+enable includes the reset, so that a gated register still sees clock edges
+while its reset is active.
+
+Scan
+~~~~
+
+Full scan uses SDFHx1 flops, stitched by location, one chain per clock domain,
+so no chain needs a lockup latch. A slice has four chains, each on its own top
+scan port pair (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``), and the top
+has a core chain (bit 16) and a ring chain (bit 17). No chain ends on a
+synchroniser's first stage.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. ASAP7's scan flops have no
+asynchronous reset, so every flop resets synchronously. Both the assertion and
+the release of each reset pass through a two-stage synchroniser in its own
+domain (``scout_reset_sync``), so every reset path is a timed synchronous path,
+and no reset edge reaches a flop's D logic or a clock gate's enable inside its
+setup window. The core reset then passes one distribution register at the top
+and another in each slice.
+
+The core logic leaves reset at most 6 cycles after ``core_rst_n`` rises: two
+synchroniser stages, the top's distribution register, and the slice's register.
+A trigger beat at the pins takes one more cycle to reach the slice, so the
+unit takes inputs from the 6th cycle on.
+
+Each domain's reset state reaches the other through a two-stage synchroniser.
+The minimum length of each reset is 40 ns, four ``ring_clk`` periods, with both
+clocks running:
+
+* the core reset reaches the core logic after two ``core_clk`` cycles, and the
+  core's reset state then needs up to three ``ring_clk`` edges to pass the ring
+  side's synchroniser with the release in the worst place, 30 ns plus about
+  3 ns, within 40 ns;
+* the ring reset needs two ``ring_clk`` edges to reach the ring logic, so it must
+  span at least three edges (30 ns) to be seen in every phase; the core side
+  then sees it within a few core cycles. 40 ns gives one edge to spare.
+
+A reset of one domain alone makes the other side of the crossing drop its
+pending transfer. The ring side answers the host with an error, and after any
+reset each side takes a new request only once it has seen the other's handshake
+signal low and the other side out of reset. The core side's response registers
+have no reset and are loaded only with a new response, so an acknowledge already
+in the synchroniser always finds its data unchanged.
+
+Link credits are zero after a core reset, and returns are ignored until the host
+loads the receiver's depth through ``LINK_CREDITS`` (``IDX_CREDITS`` for the
+index link). A receiver that was not reset may still hold beats, so only the
+host can know when the count is right again.
+
+Floorplan
+---------
+
+The top is a rectangle of about 3:1. The four slices sit in a row along its
+north side, with the index macros and the top's logic in the south strip.
+Trigger data enters on the south edge, the five links and their credits leave
+on the north edge, and the ring, clock, reset and scan enter on the west.
+
+Slice
+~~~~~
+
+The slice's outline follows from its cell area and the 46% utilisation target,
+macros included. The first estimate was 3,150 um2 of cells (23,000 cells) and
+2,247 um2 of macros (eight of 8.36 x 33.6 um), which gives
+(3,150 + 2,247) / 0.46 = 11,730 um2, or about 170 x 69 um. The outline is
+re-derived from the first synthesis in the run records.
+
+Data flows from south to north. The four 64-bit lanes run in bit order from west
+to east. Each lane's two buffer macros sit in the northern half as a mirrored
+pair (R0 and MY), pin edges facing a shared channel that holds that lane's write
+staging and read mux. Input, classify, compact and pack fill the southern half
+across the full width. The link register and CRC sit at the north edge between
+the pairs, and the ring node and word-count logic at the west end. The input
+pins are on the south edge, the link pins on the north edge, and the ring,
+word-count, clock, reset and scan pins on the west edge.
+
+A third of the M6 tracks over the slice is kept free for the top's buses to the
+far slices by routing blockages. The macros' obstructions stop at M4, so M5 and
+M6 cross over them. The rotator and the 256-bit macro buses are dense, and with
+the reserved M6 tracks they use M4 and M5.
+
+Top
+~~~
+
+Four slices of 170 um and three channels of at most 12 um take 716 um, and a
+margin of 9 um on each side gives 734 um. The south strip is 195 um high, enough
+for the index macros (20.3 x 166.6 um each) with their pins facing the index
+logic between them at the south centre. The height is then 69 + 195 = 264 um,
+2.8:1. The input stage sits under each slice's column, the ring master at the
+west edge. The ring hops from slice k's west edge to slice k+1's over slice k on
+the reserved M6 tracks. Word counts come down the channels to the index writer,
+and the index link goes up channel 1-2 to the north edge. The ring's return
+from slice 3 runs down channel 2-3 and along the south strip, with two pipeline
+registers.
+
+Channels narrower than 14 um get no taps from the flow's tap cell command, so
+the flow places the channels' taps itself.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. Each is an external delay counted
+from the mean clock arrival at the port's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - left inside at 943 ps, less 28 ps uncertainty
+   * - ``trig*`` in
+     - 380 ps
+     - 535 ps from the pin to the input stage
+   * - ``link*`` and ``idx_*`` out
+     - 470 ps
+     - 445 ps from the output register to the pin
+   * - ``link*_credit``, ``idx_credit`` in
+     - 470 ps
+     - 445 ps from the pin to the credit register
+   * - ``ring_*``
+     - 4 ns of the 10 ns ring period
+     - 6 ns less uncertainty
+
+The slice's budgets are the project's own. The input is 45% of the period
+(424 ps outside, so the top has that long from its input stage to the slice's
+pin, and the slice 491 ps from its pin to S0). The link is 53%, since the top
+adds only the short route from the slice's north edge to its pin. The ring and
+word-count ports are 75%, leaving a quarter of the period inside the slice,
+because the ring hop crosses a whole slice on unbuffered M6.
+
+Power
+-----
+
+Power reaches each slice on its M6 pins from the top's M8 and M9 grid. The
+slice's grid is M1 and M2 rails with M5 and M6 straps, and the M5 straps cross
+the buffer macros' M4 pins. The static IR-drop limit of 3% per rail is shared
+between the levels, since their drops add: 1% in the slice and 2% in the top.
+The macros are counted at 1.2 mW per ``fakeregfile_128x64`` and 2.5 mW per
+``fakeram7_2048x39``.
+
+The SLVT share is at most 32% of cells; LVT is unrestricted.
+
+Sizes
+-----
+
+The estimates were 23,000 cells per slice and 17,000 in the top's own logic,
+about 109,000 placed cells and 34 macros in all. ``BUFFER_DEPTH`` moves the area
+most. It is set at 256 words, within the accepted range of 128 to 512, once the
+first synthesis of each level is counted (see the run records).

@@ -1,0 +1,23 @@
+// Simulation model of the kit's 2048 x 39 single-port SRAM
+module fakeram7_2048x39 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [10:0] addr_in,
+  input  logic [38:0] wd_in,
+  output logic [38:0] rd_out
+);
+
+  logic [38:0] mem [2048];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
