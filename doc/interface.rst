@@ -261,7 +261,10 @@ After a core reset the count is zero and returned credits are ignored, because
 the receiver may still hold beats from before the reset. The host loads the
 receiver's depth into ``LINK_CREDITS`` once the receiver is empty and no return
 is under way, and from then on returned credits count. The index link works in
-the same way with ``IDX_CREDITS``.
+the same way with ``IDX_CREDITS``, except that its credit pin is registered and
+an entry is read from the index memory only against a credit. There a returned
+credit is counted from cycle t+1, and a beat that was waiting for it leaves
+within six cycles.
 
 While ``link<k>_valid`` is low, ``link<k>_last`` is low and ``link<k>_data``
 keeps the last beat's value.
@@ -361,7 +364,9 @@ then sends a gap beat before its next entry, with the bx of that entry and the
 number of entries skipped since the last beat. If the writer overtakes again
 before the gap beat leaves, the pending gap beat takes the new resume bx and the
 sum of the skipped entries. When the resume bx is 0, the orbit marker follows
-the gap beat. While ``idx_valid`` is low, ``idx_last`` is low and ``idx_data``
+the gap beat. A resume point in a later orbit with a bx other than 0 gets no
+marker; the receiver finds the orbit from the skipped count, which is exact
+while the count stays below 4095 and the orbits have their full length. While ``idx_valid`` is low, ``idx_last`` is low and ``idx_data``
 keeps its value.
 
 Register ring
