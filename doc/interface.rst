@@ -254,8 +254,8 @@ on the second. Packets follow each other with no gap while credits allow.
 The link sends a beat only while it holds a credit, and each beat uses one. A
 pulse on ``link<k>_credit`` returns one credit. The credit count is held in the
 slice and saturates at 255. A credit returned in the cycle in which a beat
-leaves is counted, and the count then stays the same. A credit returned in cycle
-t can be used from cycle t+1.
+leaves is counted, and the count then stays the same. The credit pin is
+registered, so a credit returned in cycle t can carry the beat of cycle t+2.
 
 After a core reset the count is zero and returned credits are ignored, because
 the receiver may still hold beats from before the reset. The host loads the

@@ -40,6 +40,7 @@ module scout_link_reader #(
   logic                  second_beat;
   logic [4:0]            packet_remaining;
 
+  logic                  credit_pin;
   logic                  credit_return;
   logic                  credit_ready;
   logic                  send;
@@ -53,9 +54,12 @@ module scout_link_reader #(
   logic                  link_clk;
 
   // credits
-  // A credit returned in this cycle already counts for the next beat, so the
-  // link_credit pin reaches the send decision and the count without a flop.
-  assign credit_return = credit_enabled && link_credit;
+  // The credit pin is registered like every other slice port, so a credit
+  // returned in cycle t takes part in the send decision of cycle t+1.
+  always_ff @(posedge core_clk)
+    credit_pin <= link_credit;
+
+  assign credit_return = credit_enabled && credit_pin;
   assign credit_ready = credit_load ? credit_value != 8'd0 : credit_return || credit_count > 8'(link_valid);
   assign send = word_full && credit_ready;
   assign word_sent = send && second_beat;
