@@ -69,16 +69,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained_workload",
-      "+test=bursts",
-      "+test=link_credits",
-      "+test=index_credits",
-      "+test=index_saturation",
-      "+test=malformed",
-      "+test=registers",
-      "+test=reset_traffic",
-      "+test=reset_sweep",
-      "+test=random_traffic"
+      "+test=sustained_workload +seed=1",
+      "+test=bursts +seed=2",
+      "+test=link_credits +seed=3",
+      "+test=index_credits +seed=4",
+      "+test=index_saturation +seed=5",
+      "+test=malformed +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_traffic +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=random_traffic +seed=10",
+      "+test=random_traffic +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
