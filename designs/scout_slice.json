@@ -50,6 +50,7 @@
       "rtl/scout_top_node.sv",
       "rtl/scout_trigger_input.sv",
       "rtl/scout_unit.sv",
+      "tb/macros/fakeram7_2048x39.sv",
       "model/scout_model_pkg.sv",
       "tb/scout_tb_pkg.sv",
       "tb/scout_unit_tb.sv"

@@ -1,0 +1,145 @@
+# Physical flow of scout_slice and scout_unit, one database per stage under build/BLOCK/.
+# A stage reruns when the hash of its inputs changes: its scripts, the constraints, the tools and the stage before.
+
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+YOSYS := yosys -q
+TOOL_VERSIONS := $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
+FORCE:
+
+# RTL of a block from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+FLOW_LIB := flow/lib/platform.tcl flow/lib/open.tcl flow/lib/layout.tcl flow/lib/checks.tcl
+STAGE_SCRIPTS_floorplan := $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan.tcl
+STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
+STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
+STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
+STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
+STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl
+
+# Rewrites $@ only when the hash of its prerequisites differs from the one that it holds.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@ $@.new; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# run_openroad BLOCK,SCRIPT,LOG,STEP
+define run_openroad
+	@echo "flow: $(1) $(3)"
+	@BLOCK=$(1) STEP=$(4) $(OPENROAD) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+		|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# GDS: the final DEF streamed with the kit's cells and the blocks' own GDS by KLayout. The register files and SRAMs
+# have no layout in the kit, so their cells may stay empty.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_scout_slice := $(ASAP7)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_scout_unit := $(ASAP7)/lef/fakeram7_2048x39.lef build/scout_slice/views/scout_slice.lef
+
+# block_stages BLOCK: the stage rules of one block
+define block_stages
+build/$(1)/1_synth.inputs: $(call design_files,$(1)) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	@echo "flow: $(1) synth"
+	@mkdir -p build/$(1)/reports
+	@BLOCK=$(1) RTL_FILES="$(call design_files,$(1))" OUT=$$@.part $(YOSYS) -l build/$(1)/logs/1_synth.log \
+		-c flow/lib/synth.tcl > /dev/null || { tail -n 30 build/$(1)/logs/1_synth.log; exit 1; }
+	@mv -f $$@.part $$@
+
+build/$(1)/2_floorplan.inputs: build/$(1)/1_synth.v $(STAGE_SCRIPTS_floorplan) flow/$(1)/setup.tcl \
+		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard constraints/$(1).*) \
+		$(foreach block,$(2),build/$(block)/views/$(block).lef build/$(block)/views/$(block)_slow.lib \
+		build/$(block)/views/$(block)_fast.lib) FORCE
+	$$(stamp)
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.inputs
+	$$(call run_openroad,$(1),flow/lib/floorplan.tcl,2_floorplan)
+
+build/$(1)/3_1_place_gp.inputs: build/$(1)/2_floorplan.odb $(STAGE_SCRIPTS_place_gp) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/3_1_place_gp.odb: build/$(1)/3_1_place_gp.inputs
+	$$(call run_openroad,$(1),flow/lib/place.tcl,3_1_place_gp,global)
+
+build/$(1)/3_place.inputs: build/$(1)/3_1_place_gp.odb $(STAGE_SCRIPTS_place) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/3_place.odb: build/$(1)/3_place.inputs
+	$$(call run_openroad,$(1),flow/lib/place.tcl,3_place,detail)
+
+build/$(1)/4_cts.inputs: build/$(1)/3_place.odb $(STAGE_SCRIPTS_cts) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/4_cts.odb: build/$(1)/4_cts.inputs
+	$$(call run_openroad,$(1),flow/lib/cts.tcl,4_cts)
+
+build/$(1)/5_route.inputs: build/$(1)/4_cts.odb $(STAGE_SCRIPTS_route) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/5_route.odb: build/$(1)/5_route.inputs
+	$$(call run_openroad,$(1),flow/lib/route.tcl,5_route)
+
+build/$(1)/6_final.inputs: build/$(1)/5_route.odb $(STAGE_SCRIPTS_final) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/6_final.odb: build/$(1)/6_final.inputs
+	$$(call run_openroad,$(1),flow/lib/final.tcl,6_final)
+
+build/$(1)/6_final.gds: build/$(1)/6_final.odb $(foreach block,$(2),build/$(block)/6_final.gds)
+	@echo "flow: $(1) gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output build/$(1)/klayout.lyt --lef-files $(KIT_LEFS) $(MACRO_LEFS_$(1)) --reference-dir build/$(1) \
+		> build/$(1)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+		-rd in_files="$(KIT_GDS) $(foreach block,$(2),build/$(block)/6_final.gds)" -rd seal_file= \
+		-rd out_file=$$@.part.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >> build/$(1)/logs/6_gds.log 2>&1 \
+		|| { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }
+	@mv -f $$@.part.gds $$@
+endef
+
+$(eval $(call block_stages,scout_slice,))
+$(eval $(call block_stages,scout_unit,scout_slice))
+
+# Views of the slice for the top, one session for each corner. SLICE_VIEW_STAGE = place lets the top start early,
+# on a slice that is not routed yet.
+SLICE_VIEW_STAGE ?= final
+STAGE_DB_place := 3_place.odb
+STAGE_DB_cts := 4_cts.odb
+STAGE_DB_route := 5_route.odb
+STAGE_DB_final := 6_final.odb
+SLICE_VIEWS := $(foreach view,scout_slice.lef scout_slice_slow.lib scout_slice_typical.lib scout_slice_fast.lib,\
+	build/scout_slice/views/$(view))
+build/scout_slice/views.inputs: build/scout_slice/$(STAGE_DB_$(SLICE_VIEW_STAGE)) $(FLOW_LIB) flow/lib/views.tcl \
+		flow/scout_slice/setup.tcl constraints/scout_slice.tcl FORCE
+	$(stamp)
+$(SLICE_VIEWS) &: build/scout_slice/views.inputs
+	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=$(SLICE_VIEW_STAGE))
+	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=$(SLICE_VIEW_STAGE))
+slice-views: $(SLICE_VIEWS)
+
+# Targets by block and stage
+synth-slice: build/scout_slice/1_synth.v
+floorplan-slice: build/scout_slice/2_floorplan.odb
+place-slice: build/scout_slice/3_place.odb
+cts-slice: build/scout_slice/4_cts.odb
+route-slice: build/scout_slice/5_route.odb
+final-slice: build/scout_slice/6_final.gds
+
+synth-unit: build/scout_unit/1_synth.v
+floorplan-unit: build/scout_unit/2_floorplan.odb
+place-unit: build/scout_unit/3_place.odb
+cts-unit: build/scout_unit/4_cts.odb
+route-unit: build/scout_unit/5_route.odb
+final-unit: build/scout_unit/6_final.gds
+
+# The landing's flow: the slice through global placement, which stops on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply
+ci-place: build/scout_slice/3_1_place_gp.odb
+
+.PHONY: FORCE slice-views synth-slice floorplan-slice place-slice cts-slice route-slice final-slice ci-place \
+	synth-unit floorplan-unit place-unit cts-unit route-unit final-unit

@@ -1,0 +1,182 @@
+# Clock helpers: arrivals by corner, and macros' clock pins hung early on a built tree
+
+# Rise arrival (ps) of a pin at one corner, the earliest for side min and the latest for side max
+proc pin_arrival {pin side corner} {
+    # Arrivals are only there once the timer has run.
+    sta::worst_slack_cmd max
+    set found ""
+    foreach vertex [$pin vertices] {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) } [$path tag] -> path_corner] || $path_corner ne $corner} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$found eq "" || ($side eq "min" && $time < $found) || ($side eq "max" && $time > $found)} {
+                set found $time
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# The earliest fast-corner clock arrival at the registers that launch into a macro's inputs
+proc launch_arrival {inst} {
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set earliest ""
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
+        if {[get_full_name [get_cells -of_objects $start]] eq [get_full_name $cell]} continue
+        set time [pin_arrival $start min fast]
+        if {$time ne "" && ($earliest eq "" || $time < $earliest)} { set earliest $time }
+    }
+    return $earliest
+}
+
+proc shortest_lead {insts} {
+    set shortest ""
+    foreach inst $insts {
+        set launch [launch_arrival $inst]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
+            set offset [expr {$launch - [pin_arrival $pin max fast]}]
+            if {$shortest eq "" || $offset < $shortest} { set shortest $offset }
+        }
+    }
+    return $shortest
+}
+
+proc macro_lead {launch pin} {
+    estimate_parasitics -placement
+    return [expr {$launch - [pin_arrival $pin max fast]}]
+}
+
+# Each macro's clock pins get a buffer of their own beside them. Its input goes to the latest net of the built tree
+# that leaves the macro at least lead ps plus 10 ps to spare ahead of its launching registers (their earliest
+# arrival against the macro's latest, at the fast corner), trying the nets of a level from the nearest. Where no
+# tree net is early enough, it goes to a root buffer of the macros on the clock port's net, ahead of the tree, and
+# if that is still short, delay cells go in front of the whole register tree, one at a time, so that the
+# registers' skew stays as built. A lead far beyond the target would break the hold of the macros' read data.
+proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock_port] getNet]
+    set tree_roots [$root getITerms]
+    set location [inst_centre [[lindex $tree_roots 0] getInst]]
+
+    # Tree nets with their latest fast-corner arrival and the places of their sinks
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        set time [pin_arrival $output max fast]
+        if {$time eq ""} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set points {}
+            foreach sink [[$iterm getNet] getITerms] { lappend points {*}[inst_centre [$sink getInst]] }
+            lappend taps [list [$iterm getNet] $time $points]
+        }
+    }
+
+    set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_root"]
+    $macro_root setLocation {*}$location
+    $macro_root setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block "macro_clock_root"]
+    $macro_net setSigType CLOCK
+    [$macro_root findITerm A] connect $root
+    [$macro_root findITerm Y] connect $macro_net
+
+    set pins_of {}
+    foreach iterm $clock_pins { dict lappend pins_of [[$iterm getInst] getName] $iterm }
+    set on_root {}
+    set index 0
+    dict for {name iterms} $pins_of {
+        set inst [$block findInst $name]
+        set box [[lindex $iterms 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_buffer_$index"]
+        $driver setLocation [$box xMin] [$box yMin]
+        $driver setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "macro_clock_$index"]
+        $net setSigType CLOCK
+        [$driver findITerm Y] connect $net
+        foreach iterm $iterms { $iterm connect $net }
+        incr index
+
+        set launch [launch_arrival $inst]
+        set pin_name [[[lindex $iterms 0] getMTerm] getName]
+        set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin_name"]
+        set ranked {}
+        foreach tap $taps {
+            lassign $tap tap_net time points
+            if {$time > $launch - $lead - 10} continue
+            set distance ""
+            foreach {point_x point_y} $points {
+                set gap [expr {abs($point_x - $x) + abs($point_y - $y)}]
+                if {$distance eq "" || $gap < $distance} { set distance $gap }
+            }
+            lappend ranked [list $tap_net [expr {round($time / 5.0)}] $distance]
+        }
+        set ranked [lsort -integer -increasing -index 2 $ranked]
+        set ranked [lrange [lsort -integer -decreasing -index 1 $ranked] 0 23]
+        set chosen ""
+        foreach candidate $ranked {
+            [$driver findITerm A] connect [lindex $candidate 0]
+            set offset [macro_lead $launch $pin]
+            if {$offset >= $lead + 10} {
+                set chosen [lindex $candidate 0]
+                break
+            }
+            [$driver findITerm A] disconnect
+        }
+        if {$chosen eq ""} {
+            set chosen $macro_net
+            [$driver findITerm A] connect $macro_net
+            set offset [macro_lead $launch $pin]
+            lappend on_root $inst
+        }
+        puts [format "clock: %s hung on %s, %.1f ps ahead of its registers" $name [$chosen getName] $offset]
+    }
+
+    if {![llength $on_root]} {
+        odb::dbInst_destroy $macro_root
+        odb::dbNet_destroy $macro_net
+        return
+    }
+    set shortest [shortest_lead $on_root]
+    for {set delays 0} {$shortest < $lead + 10} {incr delays} {
+        if {$delays == 4} { error "clock: four delay cells leave the macros only $shortest ps ahead of their registers" }
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "register_clock_delay_$delays"]
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "register_clock_$delays"]
+        $net setSigType CLOCK
+        foreach iterm $tree_roots { $iterm connect $net }
+        [$delay findITerm A] connect $root
+        [$delay findITerm Y] connect $net
+        set tree_roots [list [$delay findITerm A]]
+        estimate_parasitics -placement
+        set shortest [shortest_lead $on_root]
+        puts [format "clock: with %d delay cells ahead of the register tree the macros lead by %.1f ps" [expr {$delays + 1}] $shortest]
+    }
+}
+
+# How far the clock of each macro of the masters named leads its launching registers at the fast corner
+proc report_clock_leads {masters lead} {
+    set short 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        set launch [launch_arrival $inst]
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {$name ni {wclk rclk clk} || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $name"]
+            set offset [expr {$launch - [pin_arrival $pin max fast]}]
+            puts [format "clock: %s/%s leads its registers by %.1f ps at the fast corner" [$inst getName] \
+                $name $offset]
+            if {$offset < $lead} { incr short }
+        }
+    }
+    if {$short > 0} { error "clock: $short macro clock pins lead their registers by less than $lead ps" }
+}

@@ -1,0 +1,30 @@
+# Clock tree stage: the block's tree, constraints against it, then setup and hold repair
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/clock.tcl
+open_stage place
+estimate_parasitics -placement
+
+source flow/$design/clock.tcl
+
+# Port budgets now count from the registers' mean arrival on the built tree.
+set ::clock_tree_built 1
+read_checked_constraints
+estimate_parasitics -placement
+report_clock_leads $early_macros $macro_clock_lead
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+# The builder may put a buffer inside a macro's outline; its nearest free site can be a macro's height away.
+detailed_placement -max_displacement {1000 300}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+check_constraints
+check_macros
+check_supplies
+report_clock_leads $early_macros $macro_clock_lead
+report_clock_skew
+report_stage cts
+save_stage cts

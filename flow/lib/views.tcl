@@ -1,0 +1,38 @@
+# Views of a hardened block for the level above: an abstract LEF and a Liberty timing model for one corner
+source flow/lib/open.tcl
+set corner $::env(STEP)
+set stage $::env(VIEW_STAGE)
+file mkdir $build/views
+
+# One corner in the session, so that the model carries that corner's own clock-to-output times
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [cell_libs $kit_corner $flavours] { read_liberty $lib }
+foreach macro $macros { read_liberty [macro_lib $macro] }
+read_db $build/[dict get $stage_files $stage]
+
+# The functional constraints without drivers: a driving cell on the clock port would enter every arc of the model.
+set core_period $clock_period
+set scan_shift 0
+set ::clock_tree_built [expr {$stage in {cts route final}}]
+source constraints/$design.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib.part
+file rename -force $build/views/${design}_$corner.lib.part $build/views/${design}_$corner.lib
+
+# The abstract once, from the slow session. The band kept for the top loses its blockage first, so that the
+# abstract leaves those tracks open.
+if {$corner eq "slow"} {
+    set reserved [[ord::get_db_tech] findLayer $reserved_layer]
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $reserved} { odb::dbObstruction_destroy $obstruction }
+    }
+    write_abstract_lef $build/views/$design.lef.part
+    file rename -force $build/views/$design.lef.part $build/views/$design.lef
+}

@@ -1,0 +1,67 @@
+# scout_unit floorplan: slices in a row on the north side, index macros at the south centre, pins by edge
+
+# Outline
+set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+    core_west core_south core_east core_north
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Slices
+# West to east along the north edge of the core, on the last row boundary below it, with channels of slice_channel
+set slice_master [[ord::get_db] findMaster scout_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set slice_y [expr {$core_south + floor(($core_north - $slice_height - $core_south) / $row_height) * $row_height}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    if {![regexp $slice_instance [$inst getName] -> slice]} { error "floorplan: no slice number in [$inst getName]" }
+    set x [snap [expr {$slice_margin + $slice * ($slice_width + $slice_channel)}] 0.054 $core_west]
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
+    dict set columns $slice [list $x [expr {$x + $slice_width}]]
+}
+
+# Index macros
+# At the south centre on the core's south edge, index_channel apart. Macro 0 is mirrored (MY) so that its pins
+# face east, across the index logic between them, to the pins of macro 1 (R0).
+set index_master [[ord::get_db] findMaster $index_macro]
+set index_width [microns [$index_master getWidth]]
+set centre [expr {($core_west + $core_east) / 2}]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $index_master} continue
+    if {![regexp $index_macro_place [$inst getName] -> bank]} { error "floorplan: no bank in [$inst getName]" }
+    if {$bank == 0} {
+        set x [snap [expr {$centre - $index_channel / 2 - $index_width}] 0.054 $core_west]
+        place_macro -macro_name [$inst getName] -location [list $x $core_south] -orientation MY
+    } else {
+        set x [snap [expr {$centre + $index_channel / 2}] 0.054 $core_west]
+        place_macro -macro_name [$inst getName] -location [list $x $core_south] -orientation R0
+    }
+}
+
+# Trigger data on the south edge under each slice's column; the start marks under the channel between slices 1 and 2
+foreach slice [lsort -integer [dict keys $columns]] {
+    set pins [concat trig${slice}_valid trig${slice}_last [bus_bits trig${slice}_data 256]]
+    place_pins_along $pins south [dict get $columns $slice] $pin_layer_vertical
+}
+set middle [list [lindex [dict get $columns 1] 1] [lindex [dict get $columns 2] 0]]
+place_pins_along {trig_bx_start trig_orbit_start} south $middle $pin_layer_vertical
+
+# Links and credits on the north edge above each slice; the index link above the channel between slices 1 and 2
+foreach slice [lsort -integer [dict keys $columns]] {
+    set pins [concat link${slice}_valid link${slice}_last link${slice}_credit [bus_bits link${slice}_data 128]]
+    place_pins_along $pins north [dict get $columns $slice] $pin_layer_vertical
+}
+place_pins_along [concat idx_valid idx_last idx_credit [bus_bits idx_data 32]] north $middle $pin_layer_vertical
+
+# West edge: the ring's host port at the south end, clocks and resets in the middle, scan level with the slices
+set host [concat ring_clk ring_rst_n ring_cmd_valid ring_cmd_write [bus_bits ring_cmd_addr 8] \
+    [bus_bits ring_cmd_wdata 32] ring_cmd_ready ring_rsp_valid ring_rsp_error [bus_bits ring_rsp_rdata 32]]
+place_pins_along $host west [list [expr {$core_south + 10.0}] [expr {$core_south + 90.0}]] $pin_layer_horizontal
+place_pins_along {core_clk core_rst_n} west [list 120.0 124.0] $pin_layer_horizontal
+place_pins_along [concat scan_en [bus_bits scan_in 18] [bus_bits scan_out 18]] west \
+    [list [expr {$slice_y + 10.0}] [expr {$slice_y + 50.0}]] $pin_layer_horizontal

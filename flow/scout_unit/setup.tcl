@@ -1,0 +1,54 @@
+# scout_unit settings, by stage of the flow
+set design scout_unit
+
+# Synthesis, with the hardened slice as a black box
+set clock_period 943
+# The first flavour gives the flops, ties and clock buffers.
+set flavours {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macros {fakeram7_2048x39}
+set black_boxes {scout_slice}
+# The slice's RTL names its own macros, which elaboration must know even inside the black box.
+set black_box_macros {fakeregfile_128x64}
+# Its instances take the RTL's defaults, and the netlist reader of the back end reads no parameters.
+set black_box_parameters {BUFFER_DEPTH}
+
+# Floorplan
+set die_width 734.0
+set die_height 264.0
+set core_margin 1.08
+set slice_margin 9.0
+set slice_channel 11.88
+set slice_instance {u_slice(\d+)}
+set index_macro fakeram7_2048x39
+set index_macro_place {u_index_ram(\d+)}
+set index_channel 40.0
+set macro_halo 1.08
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 30
+
+# Scan
+set scan_enable scan_en
+set scan_chains {core_clk {16} ring_clk {17}}
+set async_inputs {core_rst_n ring_rst_n}
+
+# Placement
+set place_density 0.60
+
+# Clock tree, with its wires estimated on M5, whose resistance is a third of the platform's clock figure
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set early_macros {fakeram7_2048x39}
+set macro_clock_lead 45
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_delay BUFx12_ASAP7_75t_L
+
+# Routing
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
