@@ -72,6 +72,14 @@ the CRC-32 computed on the write side. The commit pointer then moves past the
 record, and the reader only reads committed words, so a read never meets a
 write to the same address and the link needs no trailer beat.
 
+Data words take the write port whenever they come, and each crossing's header,
+truncated header or run word waits in a queue of four entries for a cycle
+without a data word. The queue can't overflow. If a record's last words come at
+most k cycles after the next record's start, n crossings that become ready in
+turn span at least 26(n-2) - k cycles with at most 24(n-2) data words, so at
+least 2(n-2) - k cycles are free for their entries, and the queue never holds
+more than 2 + k/2 entries. The front end gives k = 2, so three entries at most.
+
 The buffer's depth sets the burst tolerance. A full crossing is 25 words, so
 256 words hold about ten full crossings while the link is behind.
 

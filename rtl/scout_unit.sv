@@ -597,7 +597,9 @@ module scout_unit (
       end
     end
 
-    count_in_time: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    // The raw reset pin also disables the check, because the budget counters
+    // start unknown and only the pin is known low before the synchroniser acts.
+    count_in_time: assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_reset_n)
       count_age[0] != COUNT_OVERDUE && count_age[1] != COUNT_OVERDUE);
   end
 

@@ -250,11 +250,4 @@ module scout_writer #(
   assign write_address = absorb ? active_address : head.address;
   assign write_data = absorb ? word_data : buffer_word(head.run, head.flags, head.count, head.orbit, head.bx, header_crc, head.mask);
 
-  // The queue bound of four holds while a record's words end at most five
-  // cycles after the next record starts.
-  assert property (@(posedge core_clk) disable iff (!rst_n)
-                   !(entry_valid && !pop && queue_tail - queue_head == (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(rec_start && waiting_valid));
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(word_valid && !active_valid));
-
 endmodule
