@@ -1,0 +1,188 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off, at the SS corner unless it
+says otherwise. WNS and hold are the worst setup and hold slack in ps at that
+stage, as the flow or the sign-off reported them; TNS is in ps. Overflow is the
+global router's, DRC the count from the detailed router or the sign-off. A
+record below each group explains the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells, utilisation
+   * - slice-place-1
+     - d0a340b
+     - detailed placement
+     - -84.6
+     - not kept
+     - not timed
+     - not run
+     - not run
+     - 16,549 after synthesis; 47%
+   * - slice-place-2
+     - 010894f
+     - detailed placement
+     - +0.4 (-6.3 at global placement)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 16,846 placed; 47%
+   * - slice-cts-1
+     - 1c83ab3
+     - clock tree, repaired
+     - -24.6
+     - -218.9
+     - 243 hold buffers
+     - not run
+     - not run
+     - 20,536; 50%
+   * - slice-route-1, slice-route-2
+     - 1c83ab3
+     - detailed routing, stopped at the filler step
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-route-3
+     - 1c83ab3 and the flow's later filler fix
+     - GDS
+     - -50.1 (flow estimate)
+     - -422.3
+     - -0.2
+     - 0
+     - 0 (router)
+     - 21,098 placed; 49.8%
+   * - slice-signoff-1
+     - slice-route-3's database
+     - whole sign-off
+     - -27.8
+     - not reported
+     - -5.8 (FF)
+     -
+     - 9,441 (DRC deck), 11,192 (router's checker)
+     - 15,357 logic cells, 21,098 placed
+   * - unit-place-1
+     - 1c83ab3
+     - detailed placement
+     - +18.7 (-324.2 at global placement)
+     - 0
+     - -1.6
+     - not run
+     - not run
+     - 11,107 own cells placed; 29% of the top
+   * - bench-1
+     - f932050
+     - testbench, coverage, mutants of the top
+     - 
+     -
+     -
+     -
+     -
+     - 11 runs pass; 99.6% lines; 27 of 30 and 20 of 20 mutants
+
+slice-place-1: link credit
+--------------------------
+
+The first placement of the slice missed by 85 ps on a path from ``link_credit``
+through ten gates into the link reader's read address::
+
+    499.8  499.8 ^ input external delay
+    ...
+                 885.7   data arrival time
+                 -84.6   slack (VIOLATED)
+
+The credit pin fed the send decision without a register so that a returned
+credit could carry the next beat, against the plan's rule that every slice port
+is registered. We registered the pin (commit 010894f); a returned credit now
+carries the beat two cycles later, and the interface says so. The next
+placement met timing at SS with scan flops, clock gates, OCV and uncertainty
+(+0.4 ps after detailed placement, -6.3 ps at global placement, both within 5%
+of 943 ps).
+
+slice-route-1 and slice-route-2: filler step
+--------------------------------------------
+
+Both detailed routes finished and then stopped when the flow inserted filler
+cells, the first on a list of masters that OpenROAD reads as globs
+(``DPL-0039 ... did not match any masters``), the second on a row class with no
+filler (``DPL-0050 No fillers found for RVTN``). Each cost about 25 minutes of
+routing. The flow's route stage now names the fillers of each flavour. It still
+places them after detailed routing and saves its database only at the end, so a
+late failure costs the whole route.
+
+slice-signoff-1: first whole sign-off of the slice
+--------------------------------------------------
+
+The first whole ``signoff run`` of the slice, on the routed database of
+slice-route-3, passed lock, design, bench, coverage (100% of the slice's lines
+and branches), mutants, size, equivalence with the synthesised netlist and the
+RTL, structure, crossings, placement, macros, grid, power, corners, parasitics,
+clocks, electrical, sdc, constrained, exceptions and goals. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause, and what follows
+   * - slack
+     - setup -27.8 ps (8 of 8,321 endpoints, ``ring_in_done`` to ``credit_load``),
+       hold -5.8 ps at FF (21 endpoints, ring inputs to the node's read selects)
+     - the ring node's input side at a 75% input budget; an ECO on the routed
+       database, or a second register on the input side
+   * - routing, drc
+     - 11,192 markers from the router's checker (corner spacing on M2 to M6);
+       9,441 deck markers (V1 enclosure by M2, M2 and M3 corner spacing)
+     - the flow's router reported none, so the fillers placed after detailed
+       routing and the final stage's edits are the first suspects
+   * - lvs
+     - 5 M2 shapes of the database missing from the GDS
+     - stream settings of the GDS step
+   * - ir
+     - VDD 1.04%, VSS 1.20% (limit 1%)
+     - the macros' Liberty gives 56 mW of internal power for eight macros, far
+       above the specification's 1.2 mW each, so the figure is an estimate;
+       the straps near the macro clock buffers carry most of the drop
+   * - gatesim
+     - every run failed from the second random start
+     - an RTL assertion at the top fired before reset had acted; fixed in the
+       commit after this run by disabling it with the raw reset pin, and by
+       taking out the writer's assertions, whose bound is now argued in the
+       specification
+   * - record
+     - no row in runs/signoff.csv
+     - a ``--record`` run waits for a run without failures
+
+The run read a copy of the routed database in which the net ``macro_clock_root``
+was renamed ``macro_clock``, because the flow had given a cell and a net that
+name and Yosys could not read the written netlist. The flow now names the net
+``macro_clock``.
+
+unit-place-1
+------------
+
+The top placed with +18.7 ps of setup slack at SS after detailed placement,
+against -324.2 ps at global placement, where the trigger inputs and the ring's
+return leg still had no repair buffers. The slice was an abstract with the
+timing views of its placed database. Hold at placement was -1.6 ps, before any
+hold repair.
+
+bench-1
+-------
+
+``signoff run signoff/scout_unit.toml --only lock,design,bench,coverage,mutants``
+passed: eleven runs, the sustained workload at 44.0 slots a crossing, 99.6% of
+lines and 99.1% of branches, 27 of 30 mutants caught and 20 of 20 in control
+logic. The three survivors are listed in the README.
