@@ -81,7 +81,7 @@ proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
     set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_root"]
     $macro_root setLocation {*}$location
     $macro_root setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block "macro_clock_root"]
+    set macro_net [odb::dbNet_create $block "macro_clock"]
     $macro_net setSigType CLOCK
     [$macro_root findITerm A] connect $root
     [$macro_root findITerm Y] connect $macro_net
