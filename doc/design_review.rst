@@ -31,8 +31,8 @@ Findings of the first review
        count comes from the object count at the record's end. Two holding
        registers per slice by crossing parity. Write slot at the next start
        plus 10.
-     - ``+test=index_timing``, every index entry checked; assertion on the
-       budget in the index writer
+     - ``+test=bursts``, every index entry checked; assertion on the
+       budget in the top
    * - R2
      - Occupancy 45, 45, 45, 41 with a CRC trailer beat needs 106 beats in
        105.6 cycles, so the backlog grows and truncation starts after about
@@ -55,7 +55,7 @@ Findings of the first review
        edge.
      - high
      - Every clock gate's enable includes the synchronised reset.
-     - ``+test=resets``; the four-state reset simulation
+     - ``+test=reset_traffic``; the four-state reset simulation
    * - R5
      - A core reset while a read frame was on the ring replayed the read and
        answered OK with a cleared count; a one-cycle acknowledge could be missed
@@ -73,7 +73,7 @@ Findings of the first review
      - medium
      - An overtaken reader moves past the overwritten entry and sends a gap beat
        with the resume bx and the number skipped.
-     - ``+test=credit_starve``
+     - ``+test=index_credits``, ``+test=index_saturation``
    * - R7
      - With 50% budgets at both slice ports, 27 ps remained for the ring hop over
        a slice, and the return from slice 3 gave a 550 ps transition.
@@ -102,14 +102,14 @@ Cases of the second review
      - high
      - Credits are zero after reset and returns are ignored until the host loads
        the depth through ``LINK_CREDITS`` or ``IDX_CREDITS``.
-     - ``+test=resets``
+     - ``+test=reset_traffic``
    * - S2
      - Ten empty crossings then one of 8 objects reported 13 words in the index,
        against 4 words in the stream.
      - high
      - An empty crossing counts 1 when it opens a run word and 0 when it extends
        one, with the empty flag; lost crossings have their own flag.
-     - ``+test=index_timing``, ``+test=sustained_workload``
+     - ``+test=bursts``, ``+test=sustained_workload``
    * - S3
      - A core reset just after the acknowledge entered the ring side's
        synchroniser cleared the read data, and the host got 0 with an OK.
@@ -123,7 +123,7 @@ Cases of the second review
      - medium
      - Control beats have count code 31 in slice 0's field (counts end at 25)
        and a type field; the orbit number follows in a second beat.
-     - ``+test=credit_starve``
+     - ``+test=index_credits``, ``+test=index_saturation``
    * - S5
      - An asynchronous reset assertion reached synchronous-reset D logic and
        clock gate enables inside their setup windows, untimed.
@@ -131,4 +131,55 @@ Cases of the second review
      - Both assertion and release pass through the domain's synchroniser, so
        every reset path is timed; the synchroniser's cycles are in each reset's
        minimum length.
-     - timing of the reset paths at sign-off; ``+test=resets``
+     - timing of the reset paths in the slice's sign-off (slice-signoff-1); ``+test=reset_traffic``
+
+Findings during implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The slice's ``link_credit`` pin fed the send decision through ten gates
+       after its 53% input budget, 85 ps short at SS after placement.
+     - medium
+     - The pin is registered like every other slice port; a credit carries the
+       beat two cycles later.
+     - slice-place-1 and slice-place-2; ``+test=link_credits``
+   * - L2
+     - The slice node merged the read value after its hop register, so
+       ``ring_out_data`` needed about 250 ps after the clock against the
+       quarter period left inside the slice.
+     - medium
+     - The hop through a slice takes two registers, with the read merge between
+       them.
+     - ``+test=registers``; slice-signoff-1 (the input side still misses by
+       28 ps)
+   * - L3
+     - Choosing the index writer's holding register by crossing parity mixes two
+       crossings when an orbit starts at an even bx.
+     - medium
+     - Each slice's counts fill its two holding registers in turn.
+     - ``+test=malformed`` (orbit starts at the wrong bx)
+   * - L4
+     - After a gap whose resume point is in a later orbit at a bx other than 0,
+       no orbit marker is sent. The receiver can count the orbit from the
+       skipped entries, but not once the count saturates at 4095 or after a
+       short orbit.
+     - medium
+     - None yet; the interface states the rule and its limit.
+     - ``+test=index_saturation`` shows the case; open
+   * - L5
+     - Assertions in the RTL fired at time zero from a random start, before the
+       reset synchroniser had acted, so every gate-level run failed.
+     - low
+     - The top's assertion is also disabled by the raw reset pin; the writer's
+       queue assertions were replaced by the bound's derivation in the
+       specification.
+     - slice-signoff-1 (gatesim), to be run again
