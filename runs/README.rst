@@ -186,3 +186,41 @@ bench-1
 passed: eleven runs, the sustained workload at 44.0 slots a crossing, 99.6% of
 lines and 99.1% of branches, 27 of 30 mutants caught and 20 of 20 in control
 logic. The three survivors are listed in the README.
+
+Own checks on bad inputs
+------------------------
+
+Each of the project's own checks was run once on a deliberately broken copy,
+outside the repository, to see it fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken input
+     - what it printed
+   * - four-state simulation
+     - the reset of ``link_last`` removed in a copy of the link reader
+     - ``link0_last is x at core_clk edge, core cycle 43`` and
+       ``FOURSTATE FAIL: 20 unknown control outputs``
+   * - four-state simulation
+     - the reset of ``ring_rsp_error`` removed in a copy of the ring's host side
+     - ``ring_rsp_error is x at a ring_clk edge`` and 33 unknowns
+   * - trace comparison
+     - a copy of the RTL that treats zero-pT slots as empty
+     - ``first difference in core cycle 489 on link0_valid: original 0,
+       current 1`` and ``TRACE FAIL: port traces differ``
+   * - scan shift
+     - a chain cut after three flops in a small stitched netlist
+     - ``SCAN TRACE FAIL: chain 1 is broken after 3 flops``
+   * - scan shift
+     - one flop left out of every chain
+     - ``flops in chains: 25 of 26`` and an orphan named
+   * - scan shift
+     - a clock gate's test enable tied low
+     - ``chain 0: length 7, 257 bits compared, 122 wrong`` and ``SCAN SHIFT FAIL``
+
+The trace comparison passes a change to the credit logic unseen, because its
+workload never runs short of credits; that is listed as a weakness in the
+README. The scan shift check has run only on small netlists of its own, since
+no level has a final stitched netlist yet.

@@ -53,6 +53,13 @@ reloaded at every record, so no port shows it. The writer's queue bound is
 argued in the specification rather than asserted, since an assertion on it
 fired from a random start before the first reset.
 
+The port-trace comparison's workload never runs short of credits and never
+crosses an orbit, so a change in the credit logic or at an orbit boundary
+would pass it unseen. After a gap on the index link whose resume point lies in
+a later orbit at a bx other than 0, no orbit marker is sent, and the receiver
+depends on the skipped count, which fails once it saturates or after a short
+orbit (design review, finding L4).
+
 ## Layout of the repository
 
 | folder | content |
