@@ -1,4 +1,4 @@
-# Layout helpers shared by both levels
+# Layout procedures shared by both levels
 
 proc dbu {microns} { return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
 proc microns {dbu} { return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
