@@ -2,16 +2,18 @@
 
 proc read_checked_constraints {} {
     utl::teeStringBegin
-    read_constraints
+    set failed [catch read_constraints message]
     set text [utl::teeStringEnd]
+    if {$failed} { error $message }
     set misses [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects|not allowed)} $text]
     if {$misses > 0} { error "constraints: $misses commands name nothing or the wrong kind of object" }
 }
 
 proc check_constraints {} {
     utl::teeStringBegin
-    check_setup -verbose
+    set failed [catch {check_setup -verbose} message]
     set text [utl::teeStringEnd]
+    if {$failed} { error $message }
     set problems [regexp -all -line {^Warning: There (are|is) \d+} $text]
     if {$problems > 0} { error "constraints: check_setup found $problems kinds of problem" }
 }
@@ -53,15 +55,18 @@ proc check_supplies {} {
     if {$unconnected > 0} { error "supplies: $unconnected supply pins are unconnected" }
     # A block is fed at its supply pins; the top has none and is fed at its bumps.
     utl::teeStringBegin
-    foreach net {VDD VSS} {
-        set port [[ord::get_db_block] findBTerm $net]
-        if {$port ne "NULL" && [llength [$port getBPins]] > 0} {
-            check_power_grid -net $net
-        } else {
-            check_power_grid -net $net -dont_require_terminals
+    set failed [catch {
+        foreach net {VDD VSS} {
+            set port [[ord::get_db_block] findBTerm $net]
+            if {$port ne "NULL" && [llength [$port getBPins]] > 0} {
+                check_power_grid -net $net
+            } else {
+                check_power_grid -net $net -dont_require_terminals
+            }
         }
-    }
+    } message]
     set text [utl::teeStringEnd]
+    if {$failed} { error $message }
     set misses [regexp -all -line {^\[WARNING PSM-00(38|39)\]} $text]
     if {$misses > 0} { error "supplies: $misses shapes or instances do not reach the grid" }
 }

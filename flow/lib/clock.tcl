@@ -1,4 +1,4 @@
-# Clock helpers: arrivals by corner, and macros' clock pins hung early on a built tree
+# Clock procedures: arrivals by corner, and macros' clock pins hung early on a built tree
 
 # Rise arrival (ps) of a pin at one corner, the earliest for side min and the latest for side max
 proc pin_arrival {pin side corner} {
@@ -20,30 +20,58 @@ proc pin_arrival {pin side corner} {
     return $found
 }
 
-# The earliest fast-corner clock arrival at the registers that launch into a macro's inputs
+# The earliest fast-corner clock arrival at the registers that launch into a macro's inputs; other macros and
+# blocks, which hang on the tree themselves, are left out.
 proc launch_arrival {inst} {
     set cell [get_cells [$inst getName]]
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     set earliest ""
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
         if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
-        if {[get_full_name [get_cells -of_objects $start]] eq [get_full_name $cell]} continue
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $start]] getMaster] isBlock]} continue
         set time [pin_arrival $start min fast]
         if {$time ne "" && ($earliest eq "" || $time < $earliest)} { set earliest $time }
     }
     return $earliest
 }
 
-proc shortest_lead {insts} {
-    set shortest ""
-    foreach inst $insts {
-        set launch [launch_arrival $inst]
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
-            set offset [expr {$launch - [pin_arrival $pin max fast]}]
-            if {$shortest eq "" || $offset < $shortest} { set shortest $offset }
+# The clock pins named for each master leave the tree while it is built, so that it balances the registers alone.
+proc detach_clock_pins {clock_pins} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $clock_pins $master]} continue
+        foreach pin [dict get $clock_pins $master] {
+            set iterm [$inst findITerm $pin]
+            lappend detached $iterm
+            $iterm disconnect
         }
     }
-    return $shortest
+    return $detached
+}
+
+# The smallest margin of the instances' leads over the leads wanted for their masters
+proc smallest_margin {insts leads} {
+    set smallest ""
+    foreach inst $insts {
+        set launch [launch_arrival $inst]
+        set wanted [dict get $leads [[$inst getMaster] getName]]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
+            set margin [expr {$launch - [pin_arrival $pin max fast] - $wanted}]
+            if {$smallest eq "" || $margin < $smallest} { set smallest $margin }
+        }
+    }
+    return $smallest
+}
+
+# A hardened block's insertion delay at the fast corner: the latest clock tree path of its timing model
+proc insertion_delay {liberty} {
+    set text [read [set file [open $liberty]]]
+    close $file
+    if {![regexp {timing_type : max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $text -> delay]} {
+        error "clock: no max_clock_tree_path in $liberty"
+    }
+    return $delay
 }
 
 proc macro_lead {launch pin} {
@@ -54,20 +82,22 @@ proc macro_lead {launch pin} {
 # Each macro's clock pins get a buffer of their own beside them. Its input goes to the latest net of the built tree
 # that leaves the macro at least lead ps plus 10 ps to spare ahead of its launching registers (their earliest
 # arrival against the macro's latest, at the fast corner), trying the nets of a level from the nearest. Where no
-# tree net is early enough, it goes to a root buffer of the macros on the clock port's net, ahead of the tree, and
-# if that is still short, delay cells go in front of the whole register tree, one at a time, so that the
-# registers' skew stays as built. A lead far beyond the target would break the hold of the macros' read data.
-proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
+# tree net is early enough, it goes to a root buffer of the macros on the clock port's net, ahead of the tree, whose
+# long net then gets repeaters. If that is still short, delay cells go in front of the whole register tree, one at
+# a time, so that the registers' skew stays as built. A lead far beyond the target would break the hold of the
+# macros' read data.
+proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock_port] getNet]
     set tree_roots [$root getITerms]
     set location [inst_centre [[lindex $tree_roots 0] getInst]]
 
-    # Tree nets with their latest fast-corner arrival and the places of their sinks
+    # Nets of this clock's tree with their latest fast-corner arrival and the places of their sinks
     set taps {}
     foreach inst [$block getInsts] {
         if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
         set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        if {$clock_port ni [lmap clock [get_property $output clocks] { get_name $clock }]} continue
         set time [pin_arrival $output max fast]
         if {$time eq ""} continue
         foreach iterm [$inst getITerms] {
@@ -89,6 +119,7 @@ proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
     set pins_of {}
     foreach iterm $clock_pins { dict lappend pins_of [[$iterm getInst] getName] $iterm }
     set on_root {}
+    set drivers {}
     set index 0
     dict for {name iterms} $pins_of {
         set inst [$block findInst $name]
@@ -102,9 +133,11 @@ proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
         $net setSigType CLOCK
         [$driver findITerm Y] connect $net
         foreach iterm $iterms { $iterm connect $net }
+        dict set drivers $name $driver
         incr index
 
         set launch [launch_arrival $inst]
+        set lead [dict get $leads [[$inst getMaster] getName]]
         set pin_name [[[lindex $iterms 0] getMTerm] getName]
         set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin_name"]
         set ranked {}
@@ -144,9 +177,14 @@ proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
         odb::dbNet_destroy $macro_net
         return
     }
-    set shortest [shortest_lead $on_root]
-    for {set delays 0} {$shortest < $lead + 10} {incr delays} {
-        if {$delays == 4} { error "clock: four delay cells leave the macros only $shortest ps ahead of their registers" }
+
+    # Repeaters on the root buffer's long net, then delay cells as needed
+    repair_clock_nets
+    estimate_parasitics -placement
+    set margin [smallest_margin $on_root $leads]
+    puts [format "clock: macros on the root buffer lead by %.1f ps over their targets" $margin]
+    for {set delays 0} {$margin < 10} {incr delays} {
+        if {$delays == 16} { error "clock: sixteen delay cells leave the macros $margin ps short of their leads" }
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "register_clock_delay_$delays"]
         $delay setLocation {*}$location
         $delay setPlacementStatus PLACED
@@ -157,26 +195,51 @@ proc hang_macro_clocks {clock_pins clock_port lead buffer delay_cell} {
         [$delay findITerm Y] connect $net
         set tree_roots [list [$delay findITerm A]]
         estimate_parasitics -placement
-        set shortest [shortest_lead $on_root]
-        puts [format "clock: with %d delay cells ahead of the register tree the macros lead by %.1f ps" [expr {$delays + 1}] $shortest]
+        set margin [smallest_margin $on_root $leads]
+        puts [format "clock: with %d delay cells ahead of the register tree the macros lead by %.1f ps over their targets" \
+            [expr {$delays + 1}] $margin]
+    }
+
+    # Those that the shared delay left well ahead of their targets get delay cells of their own.
+    set trims 0
+    foreach inst $on_root {
+        set driver [dict get $drivers [$inst getName]]
+        set margin [smallest_margin [list $inst] $leads]
+        while {$margin > 25 && $trims < 64} {
+            set feed [[$driver findITerm A] getNet]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "macro_clock_delay_$trims"]
+            $delay setLocation {*}[inst_centre $driver]
+            $delay setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "macro_clock_delay_${trims}_out"]
+            $net setSigType CLOCK
+            [$driver findITerm A] disconnect
+            [$delay findITerm A] connect $feed
+            [$delay findITerm Y] connect $net
+            [$driver findITerm A] connect $net
+            incr trims
+            estimate_parasitics -placement
+            set margin [smallest_margin [list $inst] $leads]
+        }
+        puts [format "clock: %s leads by %.1f ps over its target" [$inst getName] $margin]
     }
 }
 
-# How far the clock of each macro of the masters named leads its launching registers at the fast corner
-proc report_clock_leads {masters lead} {
+# How far the clock pins of the macros named in leads lead their launching registers at the fast corner. The
+# repairs after the hanging move a lead by a few ps, so only a pin more than 10 ps short stops the stage. A hardened
+# block's lead is a balance, not a minimum, and is only reported.
+proc report_clock_leads {clock_pins leads} {
     set short 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $masters} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $leads $master]} continue
         set launch [launch_arrival $inst]
-        foreach iterm [$inst getITerms] {
-            set name [[$iterm getMTerm] getName]
-            if {$name ni {wclk rclk clk} || [$iterm getNet] eq "NULL"} continue
+        foreach name [dict get $clock_pins $master] {
             set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $name"]
             set offset [expr {$launch - [pin_arrival $pin max fast]}]
-            puts [format "clock: %s/%s leads its registers by %.1f ps at the fast corner" [$inst getName] \
-                $name $offset]
-            if {$offset < $lead} { incr short }
+            puts [format "clock: %s/%s leads its registers by %.1f ps at the fast corner, for %.1f wanted" \
+                [$inst getName] $name $offset [dict get $leads $master]]
+            if {$master ni $::black_boxes && $offset < [dict get $leads $master] - 10} { incr short }
         }
     }
-    if {$short > 0} { error "clock: $short macro clock pins lead their registers by less than $lead ps" }
+    if {$short > 0} { error "clock: $short macro clock pins lead their registers by more than 10 ps less than wanted" }
 }

@@ -11,7 +11,7 @@ source flow/$design/clock.tcl
 set ::clock_tree_built 1
 read_checked_constraints
 estimate_parasitics -placement
-report_clock_leads $early_macros $macro_clock_lead
+report_clock_leads $early_clock_pins $clock_leads
 
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
@@ -24,7 +24,7 @@ estimate_parasitics -placement
 check_constraints
 check_macros
 check_supplies
-report_clock_leads $early_macros $macro_clock_lead
+report_clock_leads $early_clock_pins $clock_leads
 report_clock_skew
 report_stage cts
 save_stage cts

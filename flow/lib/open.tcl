@@ -62,6 +62,7 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input fanout} \
         -digits 1 -corner slow > $report
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner fast >> $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner slow >> $report
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1

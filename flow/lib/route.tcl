@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 # wraps below zero (GRT-0228).
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_route -congestion_report_file $build/reports/5_1_congestion_repaired.rpt -verbose
 global_connect

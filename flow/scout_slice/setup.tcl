@@ -47,8 +47,9 @@ set place_density 0.62
 # Clock tree, with its wires estimated on M5, whose resistance is a third of the platform's clock figure
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set early_macros {fakeregfile_128x64}
-set macro_clock_lead 45
+# The buffer macros' clock pins hang on the tree this far (ps, fast corner) ahead of their registers.
+set early_clock_pins {fakeregfile_128x64 {wclk rclk}}
+set clock_leads {fakeregfile_128x64 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_delay BUFx12_ASAP7_75t_L
 

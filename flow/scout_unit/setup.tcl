@@ -43,8 +43,10 @@ set place_density 0.60
 # Clock tree, with its wires estimated on M5, whose resistance is a third of the platform's clock figure
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set early_macros {fakeram7_2048x39}
-set macro_clock_lead 45
+# The index macros' clock pins hang on the tree this far (ps, fast corner) ahead of their registers; the slices'
+# lead is their insertion delay.
+set early_clock_pins {fakeram7_2048x39 clk scout_slice core_clk}
+set clock_leads {fakeram7_2048x39 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
