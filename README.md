@@ -19,8 +19,10 @@ recorded as unit-place-1 in runs/.*
 
 ## Status
 
-The figures below come from commit 3542ba8 and its build; each names its run
-in [runs/README.rst](runs/README.rst). The design is not signed off: no level
+The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), on the commits given there, all at or before
+commit 3542ba8; the flow changes of commit 0d2d0a8 have not been run past
+global placement yet. The design is not signed off: no level
 has given SIGNOFF PASS yet.
 
 | target | specification | measured | run | state |
