@@ -224,3 +224,23 @@ The trace comparison passes a change to the credit logic unseen, because its
 workload never runs short of credits; that is listed as a weakness in the
 README. The scan shift check has run only on small netlists of its own, since
 no level has a final stitched netlist yet.
+
+slice-signoff-2: after the flow fixes of commit 0d2d0a8
+-------------------------------------------------------
+
+With the final stage writing the database and DEF before extraction, M5 straps
+at 2.7 um pitch, unique names at the macro clock root and a 10 ps hold margin
+at routing, ``signoff run --only timing,layout`` and ``--only decks`` on the new
+final database of the slice passed placement, grid, macros, parasitics,
+electrical, power (65.4 mW), IR drop (0.58%, was 1.04 and 1.20%), routing (0
+markers, was 11,192), corners, clocks (clock slew 57.5 ps against 60 ps, skew
+62 ps), sdc, constrained, exceptions, DRC and LVS. Slack stays open: setup
+-28.3 ps at SS on 8 endpoints (ring_in_done to credit_load) and hold -2.4 ps at
+FF on 10 endpoints, both on the ring node's input side. The buffer macros'
+clock lead was 57 to 64 ps at FF, against at least 45. Gate-level simulation,
+equivalence and the bench were not part of this run.
+
+The top's first global route overflowed 2,168 times at the slices' north
+edges, because its link pins were spread across each slice's column while the
+slice's own link pins sit between its macro pairs. Placing each top link and
+trigger pin in line with its slice pin is the next run; it is not committed.
