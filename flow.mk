@@ -1,7 +1,11 @@
 # Physical flow of scout_slice and scout_unit, one database per stage under build/BLOCK/.
 # A stage reruns when the hash of its inputs changes: its scripts, the constraints, the tools and the stage before.
 
-OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+# Threads are pinned for each block, since the router's result depends on their number: the slice and the top run
+# side by side on 15 cores.
+THREADS_scout_slice := 8
+THREADS_scout_unit := 6
+OPENROAD = openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 TOOL_VERSIONS := $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
 FORCE:
@@ -27,7 +31,7 @@ endef
 # run_openroad BLOCK,SCRIPT,LOG,STEP
 define run_openroad
 	@echo "flow: $(1) $(3)"
-	@BLOCK=$(1) STEP=$(4) $(OPENROAD) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	@BLOCK=$(1) STEP=$(4) $(OPENROAD) -threads $(THREADS_$(1)) $(2) > build/$(1)/logs/$(3).log 2>&1 \
 		|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 endef
 

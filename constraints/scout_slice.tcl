@@ -43,10 +43,16 @@ set_input_delay {*}$outside -max $link_budget [get_ports link_credit]
 set_input_delay {*}$outside -min 0 [get_ports link_credit]
 
 # Ring, word count and reset on the west edge
+# The ring hop's two sides share half the period: its inputs decode the frame before the first register, while its
+# outputs leave straight from registers, so the input side gets 30% and the output side 20%.
 set west_budget [expr {0.75 * $core_period}]
-set_input_delay {*}$outside -max $west_budget [get_ports {ring_in_* core_rst_n}]
+set ring_in_budget [expr {0.70 * $core_period}]
+set ring_out_budget [expr {0.80 * $core_period}]
+set_input_delay {*}$outside -max $ring_in_budget [get_ports ring_in_*]
+set_input_delay {*}$outside -max $west_budget [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports {ring_in_* core_rst_n}]
-set_output_delay {*}$outside -max $west_budget [get_ports {ring_out_* wc_*}]
+set_output_delay {*}$outside -max $ring_out_budget [get_ports ring_out_*]
+set_output_delay {*}$outside -max $west_budget [get_ports wc_*]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_* wc_*}]
 
 # Scan ports on the west edge

@@ -49,8 +49,9 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_cmd_ready ring_rsp_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_cmd_ready ring_rsp_*}]
 
 # Scan ports on the west edge; chain 17 is the ring domain's, chains 0 to 16 shift on core_clk
-# They carry data only in shift mode, at half its period; in functional mode they get a nominal tenth.
-set scan_share [expr {$scan_shift ? 0.5 : 0.1}]
+# They carry data only in shift mode, at half its period. In functional mode the tester holds them, and they get a
+# nominal 2%, since the chains of the far slices run 600 um from the west edge.
+set scan_share [expr {$scan_shift ? 0.5 : 0.02}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 17} {incr chain} {

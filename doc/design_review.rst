@@ -183,3 +183,12 @@ Findings during implementation
        queue assertions were replaced by the bound's derivation in the
        specification.
      - slice-signoff-1 (gatesim), to be run again
+   * - L6
+     - With a quarter of the period on each side of the ring hop, the slice's
+       frame decode (ring inputs through four gates to the node's write
+       strobes) missed by 28 ps at SS, while the output side, straight from
+       registers, needed less than its quarter.
+     - medium
+     - The hop's half period inside the slices is split 30% in and 20% out;
+       the sum that the top sees is unchanged.
+     - slice-signoff-2 (before); flat timing across the hierarchy

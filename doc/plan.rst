@@ -306,9 +306,12 @@ from the mean clock arrival at the port's registers.
 The slice's budgets are the project's own. The input is 45% of the period
 (424 ps outside, so the top has that long from its input stage to the slice's
 pin, and the slice 491 ps from its pin to S0). The link is 53%, since the top
-adds only the short route from the slice's north edge to its pin. The ring and
-word-count ports are 75%, leaving a quarter of the period inside the slice,
-because the ring hop crosses a whole slice on unbuffered M6.
+adds only the short route from the slice's north edge to its pin. The ring hop
+leaves half the period inside the slices, because it crosses a whole slice on
+unbuffered M6. We split that half as 30% on the input side, where the frame is
+decoded before the first register, and 20% on the output side, where the
+frame leaves straight from registers: ``ring_in_*`` are 70% and ``ring_out_*``
+80%. The word-count outputs and the reset input are 75%.
 
 Power
 -----

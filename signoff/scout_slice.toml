@@ -41,13 +41,25 @@ name = ["link_*"]
 output_pct = [0.0, 53.0]
 load_ff = 6
 
+# The ring hop's inputs decode the frame before the first register and its outputs leave from registers, so the
+# half period that the hop leaves inside the slices is split 30% in and 20% out.
 [[timing.port]]
-name = ["ring_in_*", "core_rst_n"]
+name = ["ring_in_*"]
+input_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_rst_n"]
 input_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["ring_out_*", "wc_*"]
+name = ["ring_out_*"]
+output_pct = [0.0, 80.0]
+load_ff = 35
+
+[[timing.port]]
+name = ["wc_*"]
 output_pct = [0.0, 75.0]
 load_ff = 35
 

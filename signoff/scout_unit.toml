@@ -36,7 +36,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and are stitched by location after global placement"
 
-# Scan ports: half the period of their chain's clock in shift mode, a nominal tenth in functional mode
+# Scan ports: half the period of their chain's clock in shift mode, a nominal 2% in functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 modes = ["shift"]
@@ -45,7 +45,7 @@ input_pct = [0.0, 50.0]
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 modes = ["func"]
-input_pct = [0.0, 10.0]
+input_pct = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -56,7 +56,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_pct = [0.0, 10.0]
+output_pct = [0.0, 2.0]
 load_ff = 4
 
 # Shift mode keeps the functional budgets as written.

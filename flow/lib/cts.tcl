@@ -13,7 +13,11 @@ read_checked_constraints
 estimate_parasitics -placement
 report_clock_leads $early_clock_pins $clock_leads
 
+# Slew and load first, since the tree moves arrivals and the placement's buffering was sized for ideal clocks; the
+# setup repair may take buffers out of long nets, so their slew is repaired again after it.
+repair_design
 repair_timing -setup -repair_tns 100 -verbose
+repair_design
 repair_timing -hold -hold_margin 10 -verbose
 # The builder may put a buffer inside a macro's outline; its nearest free site can be a macro's height away.
 detailed_placement -max_displacement {1000 300}

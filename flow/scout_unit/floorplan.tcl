@@ -43,19 +43,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Trigger data on the south edge under each slice's column; the start marks under the channel between slices 1 and 2
-foreach slice [lsort -integer [dict keys $columns]] {
-    set pins [concat trig${slice}_valid trig${slice}_last [bus_bits trig${slice}_data 256]]
-    place_pins_along $pins south [dict get $columns $slice] $pin_layer_vertical
+# Trigger data on the south edge and links on the north edge, each pin in line with the slice pin that it feeds or
+# is fed by, so that the routes run straight along the slice's column; the slices block the tracks beside them.
+proc place_pin_in_line {pin iterm edge layer} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]]
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
 }
+foreach slice [lsort -integer [dict keys $columns]] {
+    set inst [$block findInst u_slice$slice]
+    foreach {top_pin slice_pin} [list trig${slice}_valid in_valid trig${slice}_last in_last] {
+        place_pin_in_line $top_pin [$inst findITerm $slice_pin] south $pin_layer_vertical
+    }
+    for {set bit 0} {$bit < 256} {incr bit} {
+        place_pin_in_line "trig${slice}_data\[$bit\]" [$inst findITerm "in_data\[$bit\]"] south $pin_layer_vertical
+    }
+    foreach name {valid last credit} {
+        place_pin_in_line link${slice}_$name [$inst findITerm link_$name] north $pin_layer_vertical
+    }
+    for {set bit 0} {$bit < 128} {incr bit} {
+        place_pin_in_line "link${slice}_data\[$bit\]" [$inst findITerm "link_data\[$bit\]"] north $pin_layer_vertical
+    }
+}
+
+# The start marks under the channel between slices 1 and 2, and the index link above it
 set middle [list [lindex [dict get $columns 1] 1] [lindex [dict get $columns 2] 0]]
 place_pins_along {trig_bx_start trig_orbit_start} south $middle $pin_layer_vertical
-
-# Links and credits on the north edge above each slice; the index link above the channel between slices 1 and 2
-foreach slice [lsort -integer [dict keys $columns]] {
-    set pins [concat link${slice}_valid link${slice}_last link${slice}_credit [bus_bits link${slice}_data 128]]
-    place_pins_along $pins north [dict get $columns $slice] $pin_layer_vertical
-}
 place_pins_along [concat idx_valid idx_last idx_credit [bus_bits idx_data 32]] north $middle $pin_layer_vertical
 
 # West edge: the ring's host port at the south end, clocks and resets in the middle, scan level with the slices
