@@ -45,4 +45,42 @@ test: bench mutants early check-floorplan fourstate trace-compare
 
 place: place-slice place-unit
 
-.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place
+# Sign-off: both levels to GDS, the command on each, then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_RUNS := build/signoff
+signoff: final-slice slice-views final-unit
+	@failed=""; \
+	signoff run $(SLICE_CONFIG) --out $(SIGNOFF_RUNS)/slice_full || failed="$$failed slice"; \
+	signoff run $(UNIT_CONFIG) --out $(SIGNOFF_RUNS)/unit_full || failed="$$failed unit"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# The project's checks on the final databases
+own-checks:
+	@failed=""; \
+	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_full $(SIGNOFF_RUNS)/unit_full build/flat || failed="$$failed flat-timing"; \
+	bash scripts/scan_shift.sh build/scout_slice/6_final.v scout_slice || failed="$$failed scan-slice"; \
+	bash scripts/scan_shift.sh build/scout_unit/6_final.v scout_unit build/scout_slice/6_final.v || failed="$$failed scan-unit"; \
+	python3 scripts/check_floorplan.py build/scout_slice/6_final.odb || failed="$$failed floorplan-slice"; \
+	python3 scripts/check_floorplan.py build/scout_unit/6_final.odb || failed="$$failed floorplan-unit"; \
+	openroad -no_init -exit -db build/scout_slice/6_final.odb scripts/vt_share.tcl || failed="$$failed vt-slice"; \
+	openroad -no_init -exit -db build/scout_unit/6_final.odb scripts/vt_share.tcl || failed="$$failed vt-unit"; \
+	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	bash tests/trace/run.sh || failed="$$failed trace-compare"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+views: final-slice slice-views final-unit
+	@mkdir -p $(HANDOFF)
+	cp build/scout_slice/6_final.gds $(HANDOFF)/scout_slice.gds
+	cp build/scout_unit/6_final.gds $(HANDOFF)/scout_unit.gds
+	cp build/scout_slice/views/scout_slice.lef build/scout_slice/views/scout_slice_*.lib $(HANDOFF)/
+	cp build/scout_slice/6_final.v $(HANDOFF)/scout_slice.v
+	cp build/scout_unit/6_final.v $(HANDOFF)/scout_unit.v
+	cp build/scout_slice/6_final.spef $(HANDOFF)/scout_slice.spef
+	cp build/scout_unit/6_final.spef $(HANDOFF)/scout_unit.spef
+	cp build/scout_slice/6_final.sdc $(HANDOFF)/scout_slice.sdc
+	cp build/scout_unit/6_final.sdc $(HANDOFF)/scout_unit.sdc
+
+.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks views

@@ -19,6 +19,7 @@ STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl
 STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl
 
 # Rewrites $@ only when the hash of its prerequisites differs from the one that it holds.
@@ -86,7 +87,13 @@ build/$(1)/5_route.inputs: build/$(1)/4_cts.odb $(STAGE_SCRIPTS_route) flow/$(1)
 build/$(1)/5_route.odb: build/$(1)/5_route.inputs
 	$$(call run_openroad,$(1),flow/lib/route.tcl,5_route)
 
-build/$(1)/6_final.inputs: build/$(1)/5_route.odb $(STAGE_SCRIPTS_final) flow/$(1)/setup.tcl \
+build/$(1)/5_2_eco.inputs: build/$(1)/5_route.odb $(STAGE_SCRIPTS_eco) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/5_2_eco.odb: build/$(1)/5_2_eco.inputs
+	$$(call run_openroad,$(1),flow/lib/eco.tcl,5_2_eco)
+
+build/$(1)/6_final.inputs: build/$(1)/5_2_eco.odb $(STAGE_SCRIPTS_final) flow/$(1)/setup.tcl \
 		$(wildcard constraints/$(1).*) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.inputs
@@ -114,6 +121,7 @@ SLICE_VIEW_STAGE ?= final
 STAGE_DB_place := 3_place.odb
 STAGE_DB_cts := 4_cts.odb
 STAGE_DB_route := 5_route.odb
+STAGE_DB_eco := 5_2_eco.odb
 STAGE_DB_final := 6_final.odb
 SLICE_VIEWS := $(foreach view,scout_slice.lef scout_slice_slow.lib scout_slice_typical.lib scout_slice_fast.lib,\
 	build/scout_slice/views/$(view))
@@ -132,6 +140,7 @@ floorplan-slice: build/scout_slice/2_floorplan.odb
 place-slice: build/scout_slice/3_place.odb
 cts-slice: build/scout_slice/4_cts.odb
 route-slice: build/scout_slice/5_route.odb
+eco-slice: build/scout_slice/5_2_eco.odb
 final-slice: build/scout_slice/6_final.gds
 
 synth-unit: build/scout_unit/1_synth.v
@@ -139,11 +148,12 @@ floorplan-unit: build/scout_unit/2_floorplan.odb
 place-unit: build/scout_unit/3_place.odb
 cts-unit: build/scout_unit/4_cts.odb
 route-unit: build/scout_unit/5_route.odb
+eco-unit: build/scout_unit/5_2_eco.odb
 final-unit: build/scout_unit/6_final.gds
 
 # The landing's flow: the slice through global placement, which stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
 ci-place: build/scout_slice/3_1_place_gp.odb
 
-.PHONY: FORCE slice-views synth-slice floorplan-slice place-slice cts-slice route-slice final-slice ci-place \
-	synth-unit floorplan-unit place-unit cts-unit route-unit final-unit
+.PHONY: FORCE slice-views synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ci-place \
+	synth-unit floorplan-unit place-unit cts-unit route-unit eco-unit final-unit

@@ -1,6 +1,8 @@
 # Final stage: extracted parasitics, timing at both corners, and the hand-off files
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+# The routed database after its timing ECO
+set stage_files [dict replace $stage_files route 5_2_eco.odb]
 open_stage route
 
 # The hand-off files first, since extraction drops the router's patches from the database.
@@ -12,3 +14,5 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 check_constraints
 report_stage final
 report_clock_skew
+write_spef $build/6_final.spef
+write_sdc -no_timestamp $build/6_final.sdc

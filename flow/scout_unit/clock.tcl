@@ -14,3 +14,32 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 hang_macro_clocks $macro_clocks core_clk $clock_leads $macro_clock_buffer $macro_clock_delay
+
+# Broadcast inputs of the slices
+# The resizer neither buffers nor counts the wire into a hardened block's pin, so a net that feeds several slices
+# (the crossing number, orbit and start) ran 550 um to slice 3 with a 1 ns transition. Each slice pin of such a net
+# gets a buffer just south of it once the slices hang on the tree, so that the hanging still sees the registers
+# that launch into the slice, and the repairs that follow see only standard-cell loads.
+set slice_input_buffer BUFx4_ASAP7_75t_L
+set slice_input_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+    set slice_pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && ![$net isSpecial]} {
+            lappend slice_pins $iterm
+        }
+    }
+    if {[llength $slice_pins] < 2} continue
+    foreach iterm $slice_pins {
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [expr {[microns [$box yMin]] - 2.0}]
+        insert_buffer -net [$net getName] -load_pins [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] \
+            -buffer_cell $slice_input_buffer -location [list $x $y] \
+            -buffer_name slice_input_buffer_$slice_input_buffers -net_name slice_input_$slice_input_buffers
+        incr slice_input_buffers
+    }
+}
+puts "clock: $slice_input_buffers buffers at slice pins of nets that feed several slices"
+detailed_placement -max_displacement {100 20}
+estimate_parasitics -placement

@@ -1,0 +1,102 @@
+# Timing ECO on the routed database: repair at extracted parasitics, then an incremental route of what changed
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+dict set stage_files eco 5_2_eco.odb
+open_stage route
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_parasitic_annotation
+report_stage eco_before
+
+# The hold repair leaves endpoints whose net also feeds a setup-critical load, such as a port that both a hop register
+# and a decoder read. Each such endpoint gets a buffer of its own, which the next repair can pad.
+proc split_hold_loads {margin} {
+    set split 0
+    foreach corner {fast slow} {
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set pin [get_property $end endpoint]
+            if {[get_property $pin is_port]} continue
+            set net [get_nets -of_objects $pin]
+            if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} continue
+            insert_buffer -net $net -load_pins [list $pin] -buffer_cell $::hold_split_buffer \
+                -buffer_name hold_split_$split -net_name hold_split_net_$split
+            incr split
+        }
+    }
+    puts "eco: $split hold endpoints split from their nets' other loads"
+}
+
+# The routed estimates that the route stage repaired to differ from extraction by some ps, most of all on hold at
+# the ports and behind clock gates, so the database is repaired again to the same margins.
+set setup_margin 5
+set hold_margin 10
+set hold_split_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setup_slack $hold_slack]
+
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+    remove_fillers
+    global_route -start_incremental
+
+    # Cells of the routed database stay where they are; only new and resized cells are legalised.
+    set routed_masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+        $inst setPlacementStatus LOCKED
+    }
+
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    split_hold_loads $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed_masters $name]} {
+            lappend changed $inst
+        } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    dict for {name master} $routed_masters {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+
+    # Every signal wire is routed again along the incremental global route: the detailed router, started on the old
+    # wires with the changed nets cut, left hundreds of thousands of markers on this database.
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
+    # The incremental router reports congestion where the ECO cells sit over full edges; the detailed router
+    # clears it locally.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+
+    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+    set fillers {}
+    foreach flavour $flavours { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    check_supplies
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco
+save_stage eco
