@@ -612,7 +612,62 @@ Slice k, node k+1
      - RO
      - 0
      - reserved for the rule that counts a slot with zero pT as empty; reads 0
-       in this revision
+       in the base revision (see the pT-zero rule below for the ECO revision)
+
+pT-zero rule (ECO revision)
+---------------------------
+
+The unit is delivered in two revisions. In the base revision a slot is empty
+only when its valid flag is 0. The ECO revision adds a second rule, which a
+slice applies while bit 0 of its ``PT_ZERO_RULE`` register is 1: a slot whose
+valid flag is 1 and whose pT field (bits 15:0) is zero is also empty. The
+register resets to 0, and while the rule is off the ECO revision behaves like
+the base revision at every port.
+
+A slot that the rule makes empty is handled like a slot whose valid flag is 0.
+It sets no bit in the record's mask, is not counted in the object count and is
+not packed into a data word, so the CRC does not cover it either. A record with
+no flag whose occupied slots all have a zero pT is an empty crossing, and opens
+or extends a run word like any other. A flagged record of that kind is sent as
+a header with no data words.
+
+For example, take a one-beat record whose slots 0 to 3 are
+0x8000_1234_0000_0000, 0x8000_0000_0000_0001, 0x0000_0000_0000_0005 and
+0x8000_0000_0000_0000. With the rule off it has three objects (mask 0xB), and
+its data word holds slots 0, 1 and 3. With the rule on only slot 1 is an object
+(mask 0x2), and the data word holds it in bits 63:0 with the other lanes zero.
+
+Each slice has its own enable, so the rule can be on in some slices and off in
+others. In the ECO revision the register is read and written through the ring
+like the other slice registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg
+     - name
+     - access
+     - reset
+     - function
+   * - 0x08
+     - ``PT_ZERO_RULE``
+     - RW
+     - 0
+     - bit 0 turns the pT-zero rule on in this slice; bits 31:1 are ignored on
+       a write and read as 0
+
+A core reset clears the register, and a reset of the ring alone leaves it as
+it is. A write takes effect before its response. Each beat is classified with
+the value that the register has when the beat reaches the classifier, and the
+four slots of a beat always see the same value. Beats that arrive at the top's
+pins after the response of the write are classified under the new value. A
+record that is under way during the write can have beats classified under
+either value, so the host should change the rule while the trigger stream
+carries no record, for example between runs.
+
+The ``ID`` registers read the same in both revisions. A host can tell the
+revisions apart by writing 1 to a slice's ``PT_ZERO_RULE`` and reading it back,
+because the base revision reads 0.
 
 Where requests meet
 -------------------

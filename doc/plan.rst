@@ -332,3 +332,21 @@ The estimates were 23,000 cells per slice and 17,000 in the top's own logic,
 about 109,000 placed cells and 34 macros in all. ``BUFFER_DEPTH`` moves the area
 most. It is set at 256 words, within the accepted range of 128 to 512, once the
 first synthesis of each level is counted (see the run records).
+
+RTL freeze
+----------
+
+The RTL, the reference model and the testbench are frozen at commit 3ddb9c1.
+The runs after it changed budgets, constraints and the flow, never the RTL. At
+freeze the testbench covers 99.6% of the lines and 99.1% of the branches of
+both levels. A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, recorded in the runs, and the port-trace comparison against
+commit f932050 must pass on it.
+
+The pT-zero rule comes after freeze as the one functional ECO. The frozen RTL
+stays as it is, and the change is a patch (``eco/pt_zero.patch``) that the
+build applies to a copy. The slice's routed database is changed by a script
+(``flow/scout_slice/eco.tcl``) that maps the rule by hand onto about 45 new
+cells, with the clock tree and every placed cell left where they are. Both
+revisions are signed off with the same limits, the ECO revision against its
+start database.
