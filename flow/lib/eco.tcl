@@ -38,65 +38,73 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setup_slack $hold_slack]
 
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-    remove_fillers
-    global_route -start_incremental
-
-    # Cells of the routed database stay where they are; only new and resized cells are legalised.
-    set routed_masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-        $inst setPlacementStatus LOCKED
-    }
-
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
-    split_hold_loads $hold_margin
-    repair_timing -hold -hold_margin $hold_margin -verbose
-
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $routed_masters $name]} {
-            lappend changed $inst
-        } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-            $inst setPlacementStatus PLACED
-        }
-    }
-    detailed_placement
-    dict for {name master} $routed_masters {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    check_placement -verbose
-
-    # Every signal wire is routed again along the incremental global route: the detailed router, started on the old
-    # wires with the changed nets cut, left hundreds of thousands of markers on this database.
-    set rerouted 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-    puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
-    # The incremental router reports congestion where the ECO cells sit over full edges; the detailed router
-    # clears it locally.
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
-
-    detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
-    set fillers {}
-    foreach flavour $flavours { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-    check_supplies
+# Extraction drops the router's patches from the database, so a database that needs no repair is taken over as
+# it was routed, and a repaired one is saved before it is extracted again.
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    file copy -force $build/[dict get $stage_files route] $build/[dict get $stage_files eco].part
+    file rename -force $build/[dict get $stage_files eco].part $build/[dict get $stage_files eco]
+    exit
 }
+
+remove_fillers
+global_route -start_incremental
+
+# Cells of the routed database stay where they are; only new and resized cells are legalised.
+set routed_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+    $inst setPlacementStatus LOCKED
+}
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+split_hold_loads $hold_margin
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_masters $name]} {
+        lappend changed $inst
+    } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+dict for {name master} $routed_masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Every signal wire is routed again along the incremental global route: the detailed router, started on the old
+# wires with the changed nets cut, left hundreds of thousands of markers on this database.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
+
+# The incremental router reports congestion where the ECO cells sit over full edges; the detailed router
+# clears it locally.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+
+detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+set fillers {}
+foreach flavour $flavours { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage eco
-save_stage eco

@@ -3,6 +3,8 @@ yosys -import
 source flow/lib/platform.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set build build/$design
+# A revision of a block keeps the block's module name.
+if {![info exists top_module]} { set top_module $design }
 set rtl_files $::env(RTL_FILES)
 
 # Libraries
@@ -13,17 +15,17 @@ set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 
 # Elaboration
-set slang_args [list --top $design --ignore-assertions]
+set slang_args [list --top $top_module --ignore-assertions]
 foreach module $black_boxes { lappend slang_args --blackboxed-module $module }
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
-hierarchy -check -top $design
+hierarchy -check -top $top_module
 foreach module $black_boxes {
     foreach parameter $black_box_parameters { setparam -unset $parameter t:$module }
 }
 
 # Generic synthesis, with fast carry chains and without the stock adder cells
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top_module -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Registers keep the names of their RTL signals.
