@@ -14,6 +14,7 @@ help:
 	@echo "make views         hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC"
 
 include flow.mk
+include eco/eco.mk
 
 # Function
 bench:
@@ -40,7 +41,7 @@ early: ci-place synth-unit
 check-floorplan: ci-place
 	python3 scripts/check_floorplan.py build/scout_slice/3_1_place_gp.odb
 
-test: bench mutants early check-floorplan fourstate trace-compare
+test: bench mutants coverage early check-floorplan fourstate trace-compare
 	@echo "all landing checks passed"
 
 place: place-slice place-unit
@@ -61,6 +62,7 @@ own-checks:
 	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_full $(SIGNOFF_RUNS)/unit_full build/flat || failed="$$failed flat-timing"; \
 	bash scripts/scan_shift.sh build/scout_slice/6_final.v scout_slice || failed="$$failed scan-slice"; \
 	bash scripts/scan_shift.sh build/scout_unit/6_final.v scout_unit build/scout_slice/6_final.v || failed="$$failed scan-unit"; \
+	python3 scripts/check_floorplan.py build/scout_slice/3_1_place_gp.odb || failed="$$failed floorplan-slice-placed"; \
 	python3 scripts/check_floorplan.py build/scout_slice/6_final.odb || failed="$$failed floorplan-slice"; \
 	python3 scripts/check_floorplan.py build/scout_unit/6_final.odb || failed="$$failed floorplan-unit"; \
 	openroad -no_init -exit -db build/scout_slice/6_final.odb scripts/vt_share.tcl || failed="$$failed vt-slice"; \

@@ -157,3 +157,72 @@ ci-place: build/scout_slice/3_1_place_gp.odb
 
 .PHONY: FORCE slice-views synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ci-place \
 	synth-unit floorplan-unit place-unit cts-unit route-unit eco-unit final-unit
+
+# ECO revision of the slice: the pT-zero rule, mapped by hand onto the signed-off database. Its netlist for the
+# equivalence check comes from the patched RTL (eco/eco.mk).
+THREADS_scout_slice_eco := 8
+ECO_SLICE := build/scout_slice_eco
+ECO_SETUP := flow/scout_slice/setup.tcl flow/scout_slice_eco/setup.tcl
+
+$(ECO_SLICE)/1_synth.inputs: build/eco/src/.patched flow/lib/synth.tcl flow/lib/platform.tcl $(ECO_SETUP) FORCE
+	$(stamp)
+$(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/1_synth.inputs
+	@echo "flow: scout_slice_eco synth"
+	@mkdir -p $(ECO_SLICE)/reports
+	@BLOCK=scout_slice_eco RTL_FILES="$(call design_files,scout_slice_eco)" OUT=$@.part $(YOSYS) \
+		-l $(ECO_SLICE)/logs/1_synth.log -c flow/lib/synth.tcl > /dev/null \
+		|| { tail -n 30 $(ECO_SLICE)/logs/1_synth.log; exit 1; }
+	@mv -f $@.part $@
+
+$(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl $(FLOW_LIB) $(ECO_SETUP) \
+		$(wildcard constraints/scout_slice.*) $(wildcard constraints/scout_slice_eco.*) FORCE
+	$(stamp)
+$(ECO_SLICE)/5_2_eco.odb: $(ECO_SLICE)/5_2_eco.inputs
+	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco.tcl,5_2_eco)
+
+$(ECO_SLICE)/6_final.inputs: $(ECO_SLICE)/5_2_eco.odb $(STAGE_SCRIPTS_final) $(ECO_SETUP) FORCE
+	$(stamp)
+$(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/6_final.inputs
+	$(call run_openroad,scout_slice_eco,flow/lib/final.tcl,6_final)
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb
+	@echo "flow: scout_slice_eco gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(ECO_SLICE)/klayout.lyt --lef-files $(KIT_LEFS) $(MACRO_LEFS_scout_slice) \
+		--reference-dir $(ECO_SLICE) > $(ECO_SLICE)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scout_slice -rd in_def=$(ECO_SLICE)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@.part.gds -rd tech_file=$(ECO_SLICE)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_SLICE)/logs/6_gds.log 2>&1 \
+		|| { tail -n 30 $(ECO_SLICE)/logs/6_gds.log; exit 1; }
+	@mv -f $@.part.gds $@
+
+ECO_SLICE_VIEWS := $(foreach view,scout_slice_eco.lef scout_slice_eco_slow.lib scout_slice_eco_typical.lib \
+	scout_slice_eco_fast.lib,$(ECO_SLICE)/views/$(view))
+$(ECO_SLICE)/views.inputs: $(ECO_SLICE)/6_final.odb $(FLOW_LIB) flow/lib/views.tcl $(ECO_SETUP) FORCE
+	$(stamp)
+$(ECO_SLICE_VIEWS) &: $(ECO_SLICE)/views.inputs
+	$(call run_openroad,scout_slice_eco,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final)
+	$(call run_openroad,scout_slice_eco,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final)
+	$(call run_openroad,scout_slice_eco,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final)
+
+eco-synth: $(ECO_SLICE)/1_synth.v
+eco-slice: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)
+
+.PHONY: eco-synth eco-slice
+
+# The top of the ECO revision: its own database, streamed with the revised slice
+ECO_UNIT := build/scout_unit_eco
+$(ECO_UNIT)/6_final.gds: build/scout_unit/6_final.odb $(ECO_SLICE)/6_final.gds
+	@echo "flow: scout_unit_eco gds"
+	@mkdir -p $(ECO_UNIT)/logs
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(ECO_UNIT)/klayout.lyt --lef-files $(KIT_LEFS) $(MACRO_LEFS_scout_unit) \
+		--reference-dir build/scout_unit > $(ECO_UNIT)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scout_unit -rd in_def=build/scout_unit/6_final.def \
+		-rd in_files="$(KIT_GDS) $(ECO_SLICE)/6_final.gds" -rd seal_file= -rd out_file=$@.part.gds \
+		-rd tech_file=$(ECO_UNIT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+		>> $(ECO_UNIT)/logs/6_gds.log 2>&1 || { tail -n 30 $(ECO_UNIT)/logs/6_gds.log; exit 1; }
+	@mv -f $@.part.gds $@
+
+eco-unit: $(ECO_UNIT)/6_final.gds
+.PHONY: eco-unit

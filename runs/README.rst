@@ -82,6 +82,34 @@ record below each group explains the runs that decided something.
      - not run
      - not run
      - 11,107 own cells placed; 29% of the top
+   * - slice-route-4
+     - efd4f72 (flow of e20de68 from the ECO stage on)
+     - GDS, after the ECO stage
+     - +7.2 placed; -0.6 after the tree; -13.7 at global route; +21.8 after the
+       ECO stage (flow's view, extracted)
+     - -33.4 at global route; 0 after the ECO stage
+     - -35.0 after the tree; -31.9 before and +10.0 after the ECO stage
+     - 0
+     - 0 (router)
+     - 21,884 placed before the ECO stage; 51%
+   * - slice-signoff-3
+     - slice-route-4, ECO stage saved after extraction
+     - whole sign-off
+     - +11.0
+     - 0
+     - +2.5 (FF)
+     -
+     - 8,558 V1-enclosure, 779 corner-spacing and 7 other deck markers; 11,317 router-check markers
+     - 15,357 logic cells
+   * - slice-signoff-4, slice-signoff-5
+     - e667209
+     - whole sign-off, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +2.5 (FF)
+     -
+     - 0
+     - 15,357 logic cells; 65.4 mW; IR drop within 1%
    * - bench-1
      - f932050
      - testbench, coverage, mutants of the top
@@ -244,3 +272,54 @@ The top's first global route overflowed 2,168 times at the slices' north
 edges, because its link pins were spread across each slice's column while the
 slice's own link pins sit between its macro pairs. Placing each top link and
 trigger pin in line with its slice pin is the next run; it is not committed.
+
+slice-route-4 and the ECO stage
+-------------------------------
+
+With the ring hop split 30% in and 20% out, the slice placed at +7.2 ps and
+left the clock tree stage at -0.6 ps, but its hold repair could not finish on
+the ring inputs::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    final |  0 |  38 |  0 |  +4.2% | -35.717 | -120.537 | u_node.hop_reg[0]_reg/D
+
+Each ring input feeds a hop register directly and the frame decode, whose
+setup is critical, so a hold buffer on the shared net would break setup. The
+flow's new ECO stage on the routed database reads extracted parasitics, repairs
+setup and hold, and gives each hold endpoint that shares its net with other
+loads a buffer of its own (96 of them), which the next hold repair pads. It
+took three tries to route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what happened
+   * - 1
+     - the incremental global route stopped on congestion (GRT-0116)
+   * - 2
+     - the detailed router, started on the old wires with the changed nets cut,
+       reported 724,226 markers after its first pass
+   * - 3
+     - every signal wire routed again along the incremental global route: 0
+       markers after 17 minutes on 8 threads
+
+In the flow's view the stage took hold from -31.9 to +10.0 ps and setup from
++35.8 to +21.8 ps.
+
+slice-signoff-3 to slice-signoff-5
+----------------------------------
+
+The first sign-off of this database (slice-signoff-3) passed slack for the first
+time (setup +11.0 ps at SS, hold +2.5 ps at FF) and gate-level simulation, but
+failed routing, DRC and LVS on min-area, corner-spacing and V1-enclosure
+markers. The ECO stage had saved its database after extracting parasitics,
+which drops the router's patches:
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+With the database saved first, slice-signoff-4 passed every check and failed
+only on the pending rows that no longer failed. slice-signoff-5 recorded the
+figures in runs/signoff.csv and ended ``SIGNOFF PASS scout_slice: 28 passed``.
+The scan shift check on the same final netlist passed: four chains of 958 to
+959 flops, all 3,833 flops in chains, 0 wrong bits.

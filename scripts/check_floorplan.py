@@ -144,14 +144,20 @@ def check_utilisation(design):
     if design != "scout_slice":
         return
     area = 0
+    filled = False
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            filled = True
             continue
         area += master.getWidth() * master.getHeight()
     core = block.getCoreArea()
     share = 100.0 * area / (core.dx() * core.dy())
     note(f"utilisation {share:.1f}% of the core, macros and taps included")
+    # The target is the placement's; the clock tree, hold buffers and fill of a routed database come on top of it.
+    if filled:
+        note("utilisation not judged on a routed database")
+        return
     if abs(share - UTILISATION_PCT) > UTILISATION_TOLERANCE_PCT:
         fail(f"utilisation {share:.1f}% is off the target of {UTILISATION_PCT}% by more than {UTILISATION_TOLERANCE_PCT}")
 

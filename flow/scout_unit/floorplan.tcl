@@ -73,6 +73,12 @@ set middle [list [lindex [dict get $columns 1] 1] [lindex [dict get $columns 2] 
 place_pins_along {trig_bx_start trig_orbit_start} south $middle $pin_layer_vertical
 place_pins_along [concat idx_valid idx_last idx_credit [bus_bits idx_data 32]] north $middle $pin_layer_vertical
 
+# The links leave a slice's north edge 1.3 um below their pins, with no row between them for a port buffer, which the
+# placer would put beside the slice and route back across it. Their nets stay as the slices drive them.
+foreach bterm [$block getBTerms] {
+    if {[regexp {^link\d+_} [$bterm getName]]} { [$bterm getNet] setDoNotTouch 1 }
+}
+
 # West edge: the ring's host port at the south end, clocks and resets in the middle, scan level with the slices
 set host [concat ring_clk ring_rst_n ring_cmd_valid ring_cmd_write [bus_bits ring_cmd_addr 8] \
     [bus_bits ring_cmd_wdata 32] ring_cmd_ready ring_rsp_valid ring_rsp_error [bus_bits ring_rsp_rdata 32]]

@@ -1,0 +1,2 @@
+# ECO revision of scout_slice: the same constraints
+source constraints/scout_slice.shift.sdc
