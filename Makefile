@@ -49,19 +49,25 @@ place: place-slice place-unit
 # Sign-off: both levels to GDS, the command on each, then the project's own checks. Every step runs, and the target
 # fails at the end if any of them failed.
 SIGNOFF_RUNS := build/signoff
-signoff: final-slice slice-views final-unit
+signoff: final-slice slice-views final-unit eco-synth eco-slice eco-unit
 	@failed=""; \
 	signoff run $(SLICE_CONFIG) --out $(SIGNOFF_RUNS)/slice_full || failed="$$failed slice"; \
 	signoff run $(UNIT_CONFIG) --out $(SIGNOFF_RUNS)/unit_full || failed="$$failed unit"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	signoff run signoff/scout_slice_eco.toml --out $(SIGNOFF_RUNS)/slice_eco || failed="$$failed slice-eco"; \
+	signoff run signoff/scout_unit_eco.toml --out $(SIGNOFF_RUNS)/unit_eco || failed="$$failed unit-eco"; \
+	$(MAKE) --no-print-directory own-checks eco-trace || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # The project's checks on the final databases
 own-checks:
 	@failed=""; \
 	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_full $(SIGNOFF_RUNS)/unit_full build/flat || failed="$$failed flat-timing"; \
+	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_eco $(SIGNOFF_RUNS)/unit_eco build/flat_eco \
+		|| failed="$$failed flat-timing-eco"; \
 	bash scripts/scan_shift.sh build/scout_slice/6_final.v scout_slice || failed="$$failed scan-slice"; \
 	bash scripts/scan_shift.sh build/scout_unit/6_final.v scout_unit build/scout_slice/6_final.v || failed="$$failed scan-unit"; \
+	SCAN_BUILD_DIR=$(CURDIR)/build/scan/scout_slice_eco bash scripts/scan_shift.sh build/scout_slice_eco/6_final.v \
+		scout_slice || failed="$$failed scan-slice-eco"; \
 	python3 scripts/check_floorplan.py build/scout_slice/3_1_place_gp.odb || failed="$$failed floorplan-slice-placed"; \
 	python3 scripts/check_floorplan.py build/scout_slice/6_final.odb || failed="$$failed floorplan-slice"; \
 	python3 scripts/check_floorplan.py build/scout_unit/6_final.odb || failed="$$failed floorplan-unit"; \

@@ -158,23 +158,20 @@ ci-place: build/scout_slice/3_1_place_gp.odb
 .PHONY: FORCE slice-views synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ci-place \
 	synth-unit floorplan-unit place-unit cts-unit route-unit eco-unit final-unit
 
-# ECO revision of the slice: the pT-zero rule, mapped by hand onto the signed-off database. Its netlist for the
-# equivalence check comes from the patched RTL (eco/eco.mk).
+# ECO revision of the slice: the pT-zero rule, mapped by hand onto the signed-off database. The same edits on the
+# synthesised netlist give the reference of its equivalence check; the patched RTL (eco/eco.mk) is its bench's.
 THREADS_scout_slice_eco := 8
 ECO_SLICE := build/scout_slice_eco
 ECO_SETUP := flow/scout_slice/setup.tcl flow/scout_slice_eco/setup.tcl
 
-$(ECO_SLICE)/1_synth.inputs: build/eco/src/.patched flow/lib/synth.tcl flow/lib/platform.tcl $(ECO_SETUP) FORCE
+$(ECO_SLICE)/1_synth.inputs: build/scout_slice/1_synth.v flow/scout_slice/eco_netlist.tcl flow/scout_slice/eco_logic.tcl \
+		$(FLOW_LIB) $(ECO_SETUP) FORCE
 	$(stamp)
 $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/1_synth.inputs
-	@echo "flow: scout_slice_eco synth"
-	@mkdir -p $(ECO_SLICE)/reports
-	@BLOCK=scout_slice_eco RTL_FILES="$(call design_files,scout_slice_eco)" OUT=$@.part $(YOSYS) \
-		-l $(ECO_SLICE)/logs/1_synth.log -c flow/lib/synth.tcl > /dev/null \
-		|| { tail -n 30 $(ECO_SLICE)/logs/1_synth.log; exit 1; }
-	@mv -f $@.part $@
+	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco_netlist.tcl,1_synth)
 
-$(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl $(FLOW_LIB) $(ECO_SETUP) \
+$(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl flow/scout_slice/eco_logic.tcl \
+		$(FLOW_LIB) $(ECO_SETUP) \
 		$(wildcard constraints/scout_slice.*) $(wildcard constraints/scout_slice_eco.*) FORCE
 	$(stamp)
 $(ECO_SLICE)/5_2_eco.odb: $(ECO_SLICE)/5_2_eco.inputs

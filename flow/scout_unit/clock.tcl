@@ -6,6 +6,12 @@
 # that. With the full insertion delay the slices' registers ran 60 to 90 ps ahead of the top's mean arrival at FF,
 # so the links, which reach their pins without buffers, missed hold, and the crossing broadcast to slice 3 missed
 # setup at SS. The top's paths into the slices take the hold buffers instead.
+# The credits come in the other way and need hold delay ahead of the later slice registers, so their nets are
+# released for the repairs that follow the tree; four nets routed round a slice cost little.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^link\d+_credit$} [$bterm getName]]} { [$bterm getNet] setDoNotTouch 0 }
+}
+
 dict set clock_leads scout_slice [expr {[insertion_delay build/scout_slice/views/scout_slice_fast.lib] - 80}]
 set macro_clocks [detach_clock_pins $early_clock_pins]
 
