@@ -15,3 +15,20 @@ scout_slice,setup_slack_ns,0.011032
 scout_slice,synth_cells,16541
 scout_slice,timed_endpoints,17018
 scout_slice,wire_length_um,157234
+scout_slice_eco,bench_cycles,16491
+scout_slice_eco,bench_sustained_from_ns,488
+scout_slice_eco,bench_sustained_slots_per_crossing,44
+scout_slice_eco,bench_sustained_to_ns,12450.4
+scout_slice_eco,cell_area_um2,3326.09
+scout_slice_eco,core_area_um2,11192.7
+scout_slice_eco,die_area_um2,11730
+scout_slice_eco,eco_cells_added_or_moved,45
+scout_slice_eco,excepted_endpoints,0
+scout_slice_eco,exceptions,1
+scout_slice_eco,hold_slack_ns,0.002268
+scout_slice_eco,period_ns,0.943
+scout_slice_eco,power_mw,65.447
+scout_slice_eco,setup_slack_ns,0.001455
+scout_slice_eco,synth_cells,16586
+scout_slice_eco,timed_endpoints,17022
+scout_slice_eco,wire_length_um,159591
