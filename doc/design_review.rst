@@ -192,3 +192,13 @@ Findings during implementation
      - The hop's half period inside the slices is split 30% in and 20% out;
        the sum that the top sees is unchanged.
      - slice-signoff-2 (before); flat timing across the hierarchy
+   * - L7
+     - Hung on the top's tree by their full insertion delay against the
+       earliest register that launches into them, the slices' registers ran 60
+       to 90 ps ahead of the top's mean arrival at FF. The links, which reach
+       their pins without buffers, missed hold by up to 67 ps, and the crossing
+       broadcast to slice 3 missed setup by 75 ps at SS.
+     - medium
+     - The slices hang 80 ps later; the top's paths into the slices and the
+       credit inputs take hold buffers.
+     - unit-cts-2 and unit-route-2; the top's sign-off and flat timing

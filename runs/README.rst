@@ -110,6 +110,33 @@ record below each group explains the runs that decided something.
      -
      - 0
      - 15,357 logic cells; 65.4 mW; IR drop within 1%
+   * - slice-eco-1
+     - aab4f8e
+     - ECO on the signed-off slice, GDS
+     - not timed in the flow
+     -
+     -
+     - 0
+     - 0 (router)
+     - 44 cells added, 0 moved
+   * - slice-eco-signoff-1
+     - slice-eco-1, reference netlist from a fresh synthesis of the patched RTL
+     - whole sign-off
+     - +2.4
+     - 0
+     - -4.5 (FF)
+     -
+     - 0
+     - 15,390 logic cells
+   * - slice-eco-2, slice-eco-signoff-2
+     - b178980 (the database from the script of aab4f8e with the hold buffer)
+     - whole sign-off, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 45 cells added, 0 moved
    * - bench-1
      - f932050
      - testbench, coverage, mutants of the top
@@ -323,3 +350,37 @@ only on the pending rows that no longer failed. slice-signoff-5 recorded the
 figures in runs/signoff.csv and ended ``SIGNOFF PASS scout_slice: 28 passed``.
 The scan shift check on the same final netlist passed: four chains of 958 to
 959 flops, all 3,833 flops in chains, 0 wrong bits.
+
+slice-eco-1 and slice-eco-2: the pT-zero rule
+---------------------------------------------
+
+The rule was mapped by hand onto the signed-off slice: a frame decode of
+register 0x08 from the ring inputs, the enable flop on the node's clock leaf and
+scan chain, its read-back ORed into bit 0 of the frame data, and for each slot a
+zero test of the 16 pT bits (an AND of the stage-0 registers' QN outputs) that
+clears the slot's occupied mark while the rule is on. Every placed cell was
+locked, the new cells legalised around them, and all signal nets routed again
+along the incremental global route. A timing repair on placement estimates was
+left out, because it would have touched paths across the frozen slice.
+
+Two tries failed before routing: extraction stopped on the clock leaf that the
+new flop had joined (``ODB-0390 order_wires failed ... shorts to another
+term``), and the stage saved under a name that the stage table lacked.
+
+The first sign-off (slice-eco-signoff-1) passed frozen, LVS, DRC, routing, the
+bench of the patched RTL and the RTL equivalence check, and failed twice:
+
+* hold by 4.5 ps at FF from ``ring_in_data[0]`` into the new enable, which
+  reaches it through one gate less than the decode. The data bit now passes a
+  buffer first.
+* equivalence, with 288 CRC registers undecided, because its reference was a
+  fresh synthesis of the patched RTL, mapped differently throughout. The same
+  edits are now applied to the frozen synthesised netlist
+  (``flow/scout_slice/eco_netlist.tcl``), so the two netlists differ only where
+  the rule does. The RTL check still compares the final netlist with the
+  patched RTL.
+
+slice-eco-signoff-2 gave ``SIGNOFF PASS scout_slice_eco: 29 passed`` with
+``eco_cells_added_or_moved=45``, setup +1.5 ps and hold +2.3 ps. The ring decode
+paths lost 9.5 ps of setup to the new loads on the ring inputs. The scan shift
+check of its final netlist passed with the new flop in chain 1 (959 flops).

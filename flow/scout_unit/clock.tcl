@@ -1,17 +1,23 @@
 # scout_unit clock trees: core_clk to the top's registers, the slices and the index macros; ring_clk to its registers
 
+# The credits come in the other way and need hold delay ahead of the later slice registers. Each gets a buffer in
+# the channel west of its slice, which the hold repair after the tree can pad; four nets round a slice cost little.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^link(\d+)_credit$} [$bterm getName] -> slice]} continue
+    set net [$bterm getNet]
+    $net setDoNotTouch 0
+    set box [[[ord::get_db_block] findInst u_slice$slice] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {[microns [$box xMin]] - 5.0}] [expr {[microns [$box yMax]] - 3.0}]] \
+        -buffer_name credit_buffer_$slice -net_name credit_$slice
+}
+
 # The index macros and the slices leave the tree while it is built. The index macros then hang on it early for
 # their hold. Each slice hangs ahead of the earliest top register that launches into it, by its own insertion
 # delay less 80 ps; its timing model's shortest tree path is its early buffer macros' clock and does not serve for
 # that. With the full insertion delay the slices' registers ran 60 to 90 ps ahead of the top's mean arrival at FF,
 # so the links, which reach their pins without buffers, missed hold, and the crossing broadcast to slice 3 missed
 # setup at SS. The top's paths into the slices take the hold buffers instead.
-# The credits come in the other way and need hold delay ahead of the later slice registers, so their nets are
-# released for the repairs that follow the tree; four nets routed round a slice cost little.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^link\d+_credit$} [$bterm getName]]} { [$bterm getNet] setDoNotTouch 0 }
-}
-
 dict set clock_leads scout_slice [expr {[insertion_delay build/scout_slice/views/scout_slice_fast.lib] - 80}]
 set macro_clocks [detach_clock_pins $early_clock_pins]
 

@@ -19,33 +19,38 @@ recorded as unit-place-1 in runs/.*
 
 ## Status
 
-The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), on the commits given there, all at or before
-commit 3542ba8; the flow changes of commit 0d2d0a8 have not been run past
-global placement yet. The design is not signed off: no level
-has given SIGNOFF PASS yet.
+The slice and its ECO revision are signed off: `signoff run` gives
+`SIGNOFF PASS scout_slice` (run slice-signoff-5, flow of commit e667209) and
+`SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-2, flow of commit b178980). The
+top is not signed off yet, so the unit as a whole is not. The figures come from
+the runs named in [runs/README.rst](runs/README.rst); those of the buffer and
+index macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| slice timing, placed, SS, scan flops, clock gates, 5% OCV, 28 ps uncertainty | within 5% of 943 ps | +0.4 ps (-6.3 ps at global placement) | slice-place-2 | met |
-| top timing, placed, same conditions | within 5% of 943 ps | +18.7 ps (-324 ps at global placement) | unit-place-1 | met |
-| slice setup and hold after routing, sign-off | no negative slack | setup -27.8 ps (SS), hold -5.8 ps (FF) | slice-signoff-1 | open |
-| sustained occupancy | at least 44.0 slots a crossing | 44.0 | bench-1, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; 99.6% lines, 99.1% branches; 27 of 30, 20 of 20 | bench-1 | met |
-| slice utilisation with macros | 46% at RTL freeze | 46.6% at global placement, 49.8% routed | CI's placement, slice-signoff-1 | met at placement |
-| SLVT share | at most 32% of cells | slice 13.3%, top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,098 a slice routed; 14,406 top's own after clock tree; about 99,000 in all | slice-signoff-1, unit-place-1 | below the estimates |
+| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +11.0 ps (SS), hold +2.5 ps (FF), 17,018 endpoints | slice-signoff-5 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-5 | met |
+| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
+| slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
+| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
+| top routing and whole sign-off | SIGNOFF PASS | routed without global overflow; sign-off not yet run | unit-route-2 | open |
+| ECO revision of the top | signed off around the revised slice | not run | | open |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | script written and seen failing on bad inputs; not run on a routed top | | open |
+| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass (12 in the ECO revision); 99.6% lines, 99.1% branches; 27 of 30, 20 of 20 | bench-1, slice-signoff-5 | met |
+| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
+| SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 86,000 in the four slices | slice-route-4 | below the estimates |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
-| slice IR drop | at most 1% | VDD 1.04%, VSS 1.20% (estimate: typical-only macro power) | slice-signoff-1 | open |
-| slice routing, DRC, LVS | no marker beyond a stock block's | 11,192 router-check markers, 9,441 deck markers, 5 shapes missing from the GDS | slice-signoff-1 | open |
-| slice equivalence, structure, crossings, clocks, electrical | pass | pass | slice-signoff-1 | met |
-| top routing and whole sign-off | SIGNOFF PASS | not run | | open |
-| ECO (pT-zero rule) and its sign-off | both revisions signed off | not started | | open |
 
+The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
 and 7,815 in the top, below the estimates at any depth. Every miss is listed
-with its figure and cause in [signoff/pending](signoff/pending).
+with its figure and cause in [signoff/pending](signoff/pending). The SDC sets
+no clock-path slew limit, so the project has no clock slew script; the
+sign-off's clocks check judges slew at every clock pin.
 
 Three mutants survive the testbench. Two sit in the index's single-bit
 correction, which no port can reach because the index memory has no error
@@ -60,7 +65,10 @@ crosses an orbit, so a change in the credit logic or at an orbit boundary
 would pass it unseen. After a gap on the index link whose resume point lies in
 a later orbit at a bx other than 0, no orbit marker is sent, and the receiver
 depends on the skipped count, which fails once it saturates or after a short
-orbit (design review, finding L4).
+orbit (design review, finding L4). The ECO revision's bench changes the
+pT-zero rule only while no record is under way, so a change in mid-record is
+specified but not tested. The top's register tree runs about 770 ps at SS, so
+its paths into the slices lean on hold buffers (1,471 after the tree).
 
 ## Layout of the repository
 
@@ -73,8 +81,9 @@ orbit (design review, finding L4).
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
 | `doc/` | specification (`plan.rst`), interface and register map (`interface.rst`), design review |
+| `eco/` | the ECO revision's patch of the RTL, model and testbench, and its make rules |
 | `tests/` | four-state reset simulation, port-trace comparison, scan shift check |
-| `scripts/` | floorplan and scan targets check, SLVT share, layout picture |
+| `scripts/` | flat timing, scan shift, floorplan and scan targets check, SLVT share, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -91,8 +100,9 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `bash .ci/run` | the test command of every landing: `make test` from an empty build folder |
 | `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison |
 | `make place` | both levels through detailed placement |
-| `make signoff` | every level from a clean build to GDS, then the full sign-off runs and the project's own checks |
-| `make views` | the hand-off views |
+| `make signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations, then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
+| `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
+| `make views` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that
 `.ci/run` and a release start empty.
