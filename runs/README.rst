@@ -137,6 +137,33 @@ record below each group explains the runs that decided something.
      - 0
      - 0
      - 45 cells added, 0 moved
+   * - unit-route-1
+     - the in-line link and trigger pins (efd4f72, uncommitted then)
+     - global route, stopped
+     - -27.4 after the tree
+     - -35.5
+     - +9.7
+     - 2,125
+     - not run
+     - slices on views of the first ECO stage
+   * - unit-cts-2
+     - aab4f8e in a scratch copy, 4 threads
+     - clock tree, repaired
+     - +1.7
+     - 0
+     - +9.9, 1,471 hold buffers
+     - not run
+     - not run
+     - slices hung 80 ps later
+   * - unit-route-2
+     - 3cafd10
+     - detailed routing
+     - -138.1 at global route
+     - not kept
+     - -9.1 at global route, 2,342 hold buffers
+     - 0
+     - 1,305 after half of the first pass
+     - 
    * - bench-1
      - f932050
      - testbench, coverage, mutants of the top
@@ -384,3 +411,39 @@ slice-eco-signoff-2 gave ``SIGNOFF PASS scout_slice_eco: 29 passed`` with
 ``eco_cells_added_or_moved=45``, setup +1.5 ps and hold +2.3 ps. The ring decode
 paths lost 9.5 ps of setup to the new loads on the ring inputs. The scan shift
 check of its final netlist passed with the new flop in chain 1 (959 flops).
+
+The top: pins, links and the slices' clock
+------------------------------------------
+
+The top's first global route (unit-route-1) overflowed 2,125 times over the
+slices, mostly on M4 to M7 along the links, although each link pin now sat in
+line with its slice pin:
+
+    Total         22408885        825565            3.68%             7 / 11 / 2125
+
+The flow's port buffers were the cause. A slice's north edge is 1.3 um below
+the die edge, with no row between them, so each link's output buffer went beside
+the slice and its net ran back across the slice. The link nets now stay as the
+slices drive them, and the next global routes had no overflow.
+
+Before that, the orbit and crossing-number broadcast reached slice 3 with a 1 ns
+transition, because the resizer neither buffers nor times the wire into a
+hardened block's pin, and the slice's model has a scalar setup. Each slice pin
+of a net that feeds several slices now gets a buffer beside it.
+
+With the links unbuffered, the slices' registers, hung by their full insertion
+delay ahead of the earliest top register that launches into them, ran 60 to 90
+ps ahead of the top's mean arrival at FF. The links missed hold by up to 67 ps
+and the broadcast to slice 3 missed setup by 75 ps at SS. A scratch copy of
+the clock stage with the slices hung 80 ps later (unit-cts-2) gave +1.7 ps setup
+and +9.9 ps hold with 1,471 hold buffers, against -57.8 ps and 2,507 buffers;
+its database was taken into the build. The credits then missed hold by up to
+102 ps, because the resizer does not buffer a net that a port drives, so each
+credit now gets a buffer in the channel beside its slice.
+
+unit-route-2 reached detailed routing with no overflow, but at global route the
+hold repair's 2,342 buffers left setup at -138.1 ps on the broadcast to slice 3
+(a BUFx2 driving 13 loads at 162 ps of transition, and hold buffers on nets
+that also feed the far slice) and -124.8 ps on ``link3_credit``, whose hold and
+setup needs overlap. Its detailed routing ran at about 10% of the first pass
+every 7 minutes on 6 threads.

@@ -14,8 +14,9 @@ with 34 memory macros.
 
 *The top after clock tree synthesis (734 x 264 um): the four slices along the
 north edge as hardened blocks, the two index macros at the south centre, the
-top's own cells in grey. Drawn by `scripts/layout_picture.py` from the run
-recorded as unit-place-1 in runs/.*
+top's own cells in grey, mostly the trigger input stages under the slices and
+the index logic between the macros. Drawn by `scripts/layout_picture.py` from
+the database of unit-cts-2 in runs/.*
 
 ## Status
 
@@ -34,7 +35,7 @@ index macros rest on their typical-only views and are estimates.
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | routed without global overflow; sign-off not yet run | unit-route-2 | open |
+| top routing and whole sign-off | SIGNOFF PASS | global route without overflow; at global route setup -138.1 ps (crossing broadcast to slice 3, `link3_credit`) and hold -9.1 ps (links); detailed routing under way, no sign-off run yet | unit-route-2 | open |
 | ECO revision of the top | signed off around the revised slice | not run | | open |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF | script written and seen failing on bad inputs; not run on a routed top | | open |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
