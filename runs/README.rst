@@ -157,13 +157,13 @@ record below each group explains the runs that decided something.
      - slices hung 80 ps later
    * - unit-route-2
      - 3cafd10
-     - detailed routing
-     - -138.1 at global route
-     - not kept
-     - -9.1 at global route, 2,342 hold buffers
+     - GDS, without the timing ECO stage
+     - -138.1 at global route; +27.0 in the final report
+     - 0 in the final report
+     - -9.1 at global route; -169.2 in the final report (scan_en free), 2,342 hold buffers
      - 0
-     - 1,305 after half of the first pass
-     - 
+     - 0 (router, after 4 passes)
+     - 4.57 million fillers in the top
    * - bench-1
      - f932050
      - testbench, coverage, mutants of the top
@@ -447,3 +447,20 @@ hold repair's 2,342 buffers left setup at -138.1 ps on the broadcast to slice 3
 that also feed the far slice) and -124.8 ps on ``link3_credit``, whose hold and
 setup needs overlap. Its detailed routing ran at about 10% of the first pass
 every 7 minutes on 6 threads.
+
+unit-route-2 finished its detailed routing after four passes and two hours on 6
+threads with 0 markers. Its timing ECO stage was started and stopped: its hold
+repair at extracted parasitics met 2,164 endpoints, most of them scan inputs of
+the top's own chains with scan_en free, and its full reroute of the top would
+have taken as long again. The final stage ran on the routed database copied in
+its place, so the top's signed database is the route stage's.
+
+The scan shift check of the top's final netlist failed at once::
+
+    SCAN TRACE FAIL: chain 0 is broken after 958 flops: nothing beyond u_slice0/wc_flags\[0\]_reg reaches a scan input or scan_out
+
+The top's RTL leaves each slice's ``scan_out`` open and ties the top's
+``scan_out`` to zero, and the flow stitches only the top's own chains 16 and
+17, so the slices' 16 chains reach no top port. The fix is in the top's scan
+stitching, which must join each slice's ``scan_out`` to its top port, and needs
+the top to be placed and routed again.

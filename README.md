@@ -34,8 +34,9 @@ index macros rest on their typical-only views and are estimates.
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
+| top scan | the slices' chains on their own top ports | the slices' `scan_out` pins are open and top `scan_out[0..15]` tied low: chain 0 ends after 958 flops | `scripts/scan_shift.sh` on unit-route-2 | open |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | global route without overflow; at global route setup -138.1 ps (crossing broadcast to slice 3, `link3_credit`) and hold -9.1 ps (links); detailed routing under way, no sign-off run yet | unit-route-2 | open |
+| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers and no global overflow, without its timing ECO stage; flow's final report setup +27.0 ps (SS); whole sign-off running | unit-route-2, unit-signoff-1 | open |
 | ECO revision of the top | signed off around the revised slice | not run | | open |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF | script written and seen failing on bad inputs; not run on a routed top | | open |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
