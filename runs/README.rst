@@ -164,6 +164,15 @@ record below each group explains the runs that decided something.
      - 0
      - 0 (router, after 4 passes)
      - 4.57 million fillers in the top
+   * - flat-1
+     - 4845ed5
+     - flat timing, both levels' sign-off parasitics
+     - -40.3 (SS)
+     - -105.6 (SS)
+     - -75.1 (SS), -58.4 (FF)
+     -
+     -
+     - 102,995 leaf cells
    * - bench-1
      - f932050
      - testbench, coverage, mutants of the top
@@ -464,3 +473,47 @@ The top's RTL leaves each slice's ``scan_out`` open and ties the top's
 17, so the slices' 16 chains reach no top port. The fix is in the top's scan
 stitching, which must join each slice's ``scan_out`` to its top port, and needs
 the top to be placed and routed again.
+
+flat-1: timing across the hierarchy
+-----------------------------------
+
+``scripts/flat_timing.sh`` linked the top's final netlist with the slice's as
+its four instances (102,995 leaf cells), read the top's SPEF and the slice's
+once for each instance, and timed both modes at SS and FF, about 95 s a session
+on one thread. No driver lacked parasitics. The worst path of each crossing, in
+ps, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - setup SS
+     - hold SS
+     - hold FF
+   * - into u_slice0 / u_slice1 / u_slice2 / u_slice3
+     - +214.3 / +285.3 / +101.1 / -40.3
+     - -75.1 / -24.0 / +15.4 / +164.3
+     - -58.4 / -36.3 / -22.0 / +47.6
+   * - out of the slices
+     - +123.1 at least
+     - +147.2 at least
+     - +76.8 at least
+   * - ring hops u_slice0 to u_slice3
+     - +154.0 at least
+     - +178.9 at least
+     - +69.7 at least
+   * - ring return from u_slice3
+     - +280.0
+     - +283.2
+     - +182.7
+   * - ring entry into u_slice0
+     - +441.1
+     - -16.1
+     - -11.6
+
+The ring hops over each slice and the return leg (design review R7) pass at
+both corners. The misses are on the top's paths into the slices: the top's
+hold repair ran on the slices' timing models, whose input hold times left the
+paths into slices 0 to 2 up to 75 ps short in flat timing, and the crossing
+broadcast into slice 3 is 40 ps short of setup. The slices' own paths pass, as
+in their sign-off.
