@@ -512,8 +512,9 @@ ps, functional mode:
      - -11.6
 
 The ring hops over each slice and the return leg (design review R7) pass at
-both corners. The misses are on the top's paths into the slices: the top's
-hold repair ran on the slices' timing models, whose input hold times left the
-paths into slices 0 to 2 up to 75 ps short in flat timing, and the crossing
-broadcast into slice 3 is 40 ps short of setup. The slices' own paths pass, as
-in their sign-off.
+both corners. The misses are on the top's paths into the slices: hold into
+slices 0 to 2 up to 75 ps short, and setup of the crossing broadcast into slice
+3, 40 ps short. The flow, which times the slices by their models, saw at most
+-9.1 ps of hold at global route, so the gap between the models and the slices'
+netlists and parasitics is the first suspect; it has not been traced yet. The
+slices' own paths pass, as in their sign-off.
