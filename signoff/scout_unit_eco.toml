@@ -8,14 +8,8 @@ synth = "build/scout_unit/1_synth.v"
 odb = "build/scout_unit/6_final.odb"
 gds = "build/scout_unit_eco/6_final.gds"
 
-[frozen]
-start = "build/scout_unit/6_final.odb"
-keep = ["logic", "placement", "clock_tree", "ports", "pins", "outline"]
-
-# Cells that the top adds or moves around the changed slices, recorded without a bound
-[[goal]]
-figure = "eco_top_cells_added_or_moved"
-value = "cells_added + cells_moved"
+# No [frozen] table: the top's database is the base revision's itself, which the sign-off cannot compare with
+# itself. The slice's configuration holds the ECO's frozen checks.
 
 [[mode]]
 name = "func"
@@ -161,3 +155,26 @@ sources.VSS = [
     ["M9", 485.08, 244.0], ["M9", 485.08, 250.0], ["M9", 485.08, 256.0], ["M9", 549.08, 244.0], ["M9", 549.08, 250.0], ["M9", 549.08, 256.0],
     ["M9", 613.08, 244.0], ["M9", 613.08, 250.0], ["M9", 613.08, 256.0], ["M9", 677.08, 244.0], ["M9", 677.08, 250.0], ["M9", 677.08, 256.0],
 ]
+
+# Ring host port (ring_clk) and core (core_clk): a four-phase request and acknowledge, each flag through a two-stage
+# synchroniser, with the command and the response held while the handshake is open
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.request_reg", "u_ring_master.acknowledge_reg", "u_ring_master.ring_active_reg", "u_ring_master.core_active_reg"]
+reason = "handshake flags and each domain's out-of-reset flag, each into a two-stage synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.command_reg[*]_reg", "u_ring_master.command_node[*]_reg", "u_ring_master.command_data[*]_reg", "u_ring_master.command_write_reg"]
+reason = "the command is held from the request until the acknowledge, and the core takes it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.response_rdata[*]_reg", "u_ring_master.response_error_reg"]
+reason = "the response is held from the acknowledge until the request falls, and the host takes it on its synchronised acknowledge"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "both edges of each raw reset pass through its own domain's two-stage synchroniser"
