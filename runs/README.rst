@@ -518,3 +518,43 @@ slices 0 to 2 up to 75 ps short, and setup of the crossing broadcast into slice
 -9.1 ps of hold at global route, so the gap between the models and the slices'
 netlists and parasitics is the first suspect; it has not been traced yet. The
 slices' own paths pass, as in their sign-off.
+
+unit-signoff-1 and unit-eco-signoff-1: the top's first sign-off
+---------------------------------------------------------------
+
+Both runs read the database of unit-route-2: the first with the base slice's
+views and GDS, the second with the ECO revision's. At the top, with 4.57 million
+fillers, the extraction alone took about 50 minutes, and neither run had ended
+after 90 minutes. What had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - equiv, rtl, bench, coverage, mutants, gatesim, design, grid, placement,
+       corners, parasitics, power, sdc, constrained, exceptions
+     - pass
+   * - drc (ECO revision)
+     - pass
+   * - structure
+     - 16 constant outputs, ``scan_out[0..15]``: the slices' chains reach no top
+       port
+   * - lvs
+     - 3 shorts in the top's routing, next to the slices
+   * - crossings
+     - 80 crossings with no entry; entries added after the run, not re-run
+   * - electrical
+     - slew 452 ps at SS into two slice-pin buffers of the broadcast; 520 link
+       ports meet a slice pin with no buffer
+   * - ir
+     - VDD 14.3%, VSS 10.6% against 2%, worst over slices 0 and 1 (estimate)
+   * - clocks
+     - clock slew 227.6 ps at TT at 6 of 2,166 pins
+   * - macros (ECO revision)
+     - the top's database carries the base slice abstract
+
+The link ports and the top's grid are floorplan work: the slices need rows
+between their north edge and the die edge for the link buffers, and the top's
+M8 and M9 grid has to carry the slices' current to their M6 pins. The run is
+not recorded in runs/signoff.csv, since it failed.
