@@ -525,7 +525,12 @@ unit-signoff-1 and unit-eco-signoff-1: the top's first sign-off
 Both runs read the database of unit-route-2: the first with the base slice's
 views and GDS, the second with the ECO revision's. At the top, with 4.57 million
 fillers, the extraction alone took about 50 minutes, and neither run had ended
-after 90 minutes. What had ended:
+after 90 minutes. unit-eco-signoff-1 then ended in ``SIGNOFF FAIL scout_unit_eco:
+20 passed``, with slack at setup -39.5 ps (SS, the broadcast into slice 3) and
+hold -52.0 ps (SS) and -27.8 ps (FF) on scan inputs of the top's own chains,
+whose hold repair the route stage had not finished; routing passed. Its frozen
+and goal checks failed on a frozen table that named the final database as its
+own start, removed after the run. The checks that had ended in both runs:
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ index macros rest on their typical-only views and are estimates.
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
 | top scan | the slices' chains on their own top ports | the slices' `scan_out` pins are open and top `scan_out[0..15]` tied low: chain 0 ends after 958 flops | `scripts/scan_shift.sh` on unit-route-2 | open |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; sign-off: equivalence, bench, gate-level simulation, grid, placement, DRC pass; structure (open scan outputs), LVS (3 shorts), crossings (unlisted then), electrical (broadcast slew 452 ps, unbuffered link ports), IR drop (VDD 14.3%, VSS 10.6% against 2%, estimate) and clock slew (227.6 ps) fail | unit-route-2, unit-eco-signoff-1, unit-signoff-1 (unfinished) | open |
+| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 20 checks passed (equivalence, bench, gate-level simulation, routing, DRC among them); fails: slack (setup -39.5 ps SS on the broadcast to slice 3, hold -52.0 ps SS on the top's scan inputs), structure (open scan outputs), LVS (3 shorts), crossings (unlisted then), electrical (broadcast slew 452 ps, unbuffered link ports), IR drop (VDD 14.3%, VSS 10.6% against 2%, estimate), clock slew (227.6 ps) | unit-route-2, unit-eco-signoff-1 | open |
 | ECO revision of the top | signed off around the revised slice | same misses as the top, and the top still carries the base slice abstract | unit-eco-signoff-1 | open |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup -40.3 ps at SS into slice 3; hold -75.1 ps (SS) and -58.4 ps (FF) into slices 0 to 2; ring hops and return leg pass | flat-1 | open |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
