@@ -1,10 +1,9 @@
 # Physical flow of scout_slice and scout_unit, one database per stage under build/BLOCK/.
 # A stage reruns when the hash of its inputs changes: its scripts, the constraints, the tools and the stage before.
 
-# Threads are pinned for each block, since the router's result depends on their number: the slice and the top run
-# side by side on 15 cores.
+# Threads are pinned for each block, since the router's result depends on their number.
 THREADS_scout_slice := 8
-THREADS_scout_unit := 6
+THREADS_scout_unit := 12
 OPENROAD = openroad -no_init -no_splash -exit
 YOSYS := yosys -q
 TOOL_VERSIONS := $(shell openroad -version 2>&1) $(shell yosys -V 2>&1)
@@ -207,15 +206,24 @@ eco-slice: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)
 
 .PHONY: eco-synth eco-slice
 
-# The top of the ECO revision: its own database, streamed with the revised slice
+# The top of the ECO revision: the base top's layout on the revised slice's abstract, with the nets at the slices
+# routed again, and streamed with the revised slice
 ECO_UNIT := build/scout_unit_eco
-$(ECO_UNIT)/6_final.gds: build/scout_unit/6_final.odb $(ECO_SLICE)/6_final.gds
+ECO_SLICE_LEF := $(ECO_SLICE)/views/scout_slice_eco.lef
+$(ECO_UNIT)/6_final.odb: build/scout_unit/6_final.odb $(ECO_SLICE_LEF) flow/lib/platform.tcl flow/scout_unit/setup.tcl \
+		flow/scout_unit_eco/final.tcl
+	@echo "flow: scout_unit_eco final"
+	@mkdir -p $(ECO_UNIT)/logs $(ECO_UNIT)/reports
+	@$(OPENROAD) -threads $(THREADS_scout_unit) flow/scout_unit_eco/final.tcl > $(ECO_UNIT)/logs/6_final.log 2>&1 \
+		|| { tail -n 30 $(ECO_UNIT)/logs/6_final.log; exit 1; }
+
+$(ECO_UNIT)/6_final.gds: $(ECO_UNIT)/6_final.odb $(ECO_SLICE)/6_final.gds
 	@echo "flow: scout_unit_eco gds"
 	@mkdir -p $(ECO_UNIT)/logs
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-		--output $(ECO_UNIT)/klayout.lyt --lef-files $(KIT_LEFS) $(MACRO_LEFS_scout_unit) \
-		--reference-dir build/scout_unit > $(ECO_UNIT)/logs/6_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scout_unit -rd in_def=build/scout_unit/6_final.def \
+		--output $(ECO_UNIT)/klayout.lyt --lef-files $(KIT_LEFS) $(ASAP7)/lef/fakeram7_2048x39.lef $(ECO_SLICE_LEF) \
+		--reference-dir $(ECO_UNIT) > $(ECO_UNIT)/logs/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=scout_unit -rd in_def=$(ECO_UNIT)/6_final.def \
 		-rd in_files="$(KIT_GDS) $(ECO_SLICE)/6_final.gds" -rd seal_file= -rd out_file=$@.part.gds \
 		-rd tech_file=$(ECO_UNIT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 		>> $(ECO_UNIT)/logs/6_gds.log 2>&1 || { tail -n 30 $(ECO_UNIT)/logs/6_gds.log; exit 1; }

@@ -275,6 +275,14 @@ and the index link goes up channel 1-2 to the north edge. The ring's return
 from slice 3 runs down channel 2-3 and along the south strip, with two pipeline
 registers.
 
+The slices stand 16 rows (4.3 um) below the core's north edge. Those rows hold
+a buffer for each link port, beside the pin and above its slice pin, since the
+resizer's port buffering leaves out ports that meet a block's pin. Over each
+slice the top keeps off M1 to M5, except a 0.5 um strip at the M4 pins of the
+west edge and the M5 pins of the south and north edges. The slice's abstract
+leaves gaps in its blockages, such as the strip along its south edge below its
+first row, and a slice routed again (as in the ECO revision) may use them.
+
 Channels narrower than 14 um get no taps from the flow's tap cell command, so
 the flow places the channels' taps itself.
 
@@ -322,6 +330,17 @@ the buffer macros' M4 pins. The static IR-drop limit of 3% per rail is shared
 between the levels, since their drops add: 1% in the slice and 2% in the top.
 The macros are counted at 1.2 mW per ``fakeregfile_128x64`` and 2.5 mW per
 ``fakeram7_2048x39``.
+
+The top is fed from bumps on M9: 16 um pads on a 32 um checkerboard south of the
+slices, and two rows of five over each slice, centred on it, so that one pad of
+each rail lies on the slice's centre line. Pads of one rail are at least 45 um
+apart. The four slices draw about 65 mW each, 93% of the unit's power, on their
+M6 pins, nine VDD and nine VSS pins across their width. M8 and M9 carry power
+only, in straps 1.7 um and 2 um wide (the deck allows 2 um at most) on a 5.4 um
+pitch, about 70% of each layer, with the M8 straps in line with the slices' M6
+pin pairs. Over the slices the top's M7 straps are on a 5.4 um pitch, with a
+VDD strap on each slice's centre line, since the IR analysis takes each slice's
+current in at the middle of each of its M6 pins.
 
 The SLVT share is at most 32% of cells; LVT is unrestricted.
 

@@ -13,6 +13,7 @@ if {$step eq "global"} {
     buffer_ports
     global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
     stitch_scan_chains $scan_chains $async_inputs
+    if {[info exists block_chains]} { connect_block_chains $slice_instance $block_chains }
 
     # Legal already, so that the checks below and the early sign-off see cells on their rows
     detailed_placement

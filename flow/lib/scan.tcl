@@ -95,6 +95,22 @@ proc stitch_scan_chains {chains async_inputs} {
     }
 }
 
+# A hardened block's chains end on its scan_out pins. Chain K of block N takes the top's port N * count + K.
+proc connect_block_chains {pattern count} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp "^$pattern\$" [$inst getName] -> number]} continue
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set iterm [$inst findITerm "scan_out\[$chain\]"]
+            set net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
+            $iterm connect $net
+            set index [expr {$number * $count + $chain}]
+            connect_scan_output [$block findBTerm "scan_out\[$index\]"] $net
+            puts "scan: chain $index from [$inst getName]/scan_out\[$chain\]"
+        }
+    }
+}
+
 # A buffer beside a port, as buffer_ports gives every other port, so that no scan port is driven from afar
 proc port_buffer {port} {
     set block [ord::get_db_block]

@@ -11,11 +11,13 @@ lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # Slices
-# West to east along the north edge of the core, on the last row boundary below it, with channels of slice_channel
+# West to east along the north edge of the core, with channels of slice_channel. Rows of slice_north_rows stay free
+# above them for the link port buffers.
 set slice_master [[ord::get_db] findMaster scout_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set slice_y [expr {$core_south + floor(($core_north - $slice_height - $core_south) / $row_height) * $row_height}]
+set slice_y [expr {$core_south + (floor(($core_north - $slice_height - $core_south) / $row_height) - $slice_north_rows) \
+    * $row_height}]
 set columns {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $slice_master} continue
@@ -23,6 +25,22 @@ foreach inst [$block getInsts] {
     set x [snap [expr {$slice_margin + $slice * ($slice_width + $slice_channel)}] 0.054 $core_west]
     place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
     dict set columns $slice [list $x [expr {$x + $slice_width}]]
+}
+
+# Routing blockages over the slices
+# The slice's abstract leaves gaps in its blockages, such as the strip along its south edge below the first row, where
+# the top's M2 ran 30 nm from a slice wire and a revised slice routed into it. The top keeps off M1 to M5 over each
+# slice, except at the M4 pins on the west edge and the M5 pins on the south and north edges.
+set tech [ord::get_db_tech]
+set pin_access [dbu 0.5]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] west south east north
+    foreach layer {M1 M2 M3} { odb::dbObstruction_create $block [$tech findLayer $layer] $west $south $east $north }
+    odb::dbObstruction_create $block [$tech findLayer M4] [expr {$west + $pin_access}] $south $east $north
+    odb::dbObstruction_create $block [$tech findLayer M5] $west [expr {$south + $pin_access}] $east \
+        [expr {$north - $pin_access}]
 }
 
 # Index macros
@@ -73,11 +91,20 @@ set middle [list [lindex [dict get $columns 1] 1] [lindex [dict get $columns 2] 
 place_pins_along {trig_bx_start trig_orbit_start} south $middle $pin_layer_vertical
 place_pins_along [concat idx_valid idx_last idx_credit [bus_bits idx_data 32]] north $middle $pin_layer_vertical
 
-# The links leave a slice's north edge 1.3 um below their pins, with no row between them for a port buffer, which the
-# placer would put beside the slice and route back across it. Their nets stay as the slices drive them.
+# Link port buffers
+# buffer_ports leaves out ports that meet a block's pin, so each link port gets its buffer here, in the rows between
+# its slice and the north edge.
+set link_buffer_y [expr {$slice_y + $slice_height + $macro_halo + 2 * $row_height}]
+set link_buffers 0
 foreach bterm [$block getBTerms] {
-    if {[regexp {^link\d+_} [$bterm getName]]} { [$bterm getNet] setDoNotTouch 1 }
+    if {![regexp {^link\d+_} [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_[lindex $flavours 0] \
+        -location [list $x $link_buffer_y] -buffer_name link_buffer_$link_buffers -net_name link_buffered_$link_buffers
+    incr link_buffers
 }
+puts "floorplan: $link_buffers link port buffers"
 
 # West edge: the ring's host port at the south end, clocks and resets in the middle, scan level with the slices
 set host [concat ring_clk ring_rst_n ring_cmd_valid ring_cmd_write [bus_bits ring_cmd_addr 8] \

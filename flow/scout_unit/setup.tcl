@@ -19,6 +19,7 @@ set die_height 264.0
 set core_margin 1.08
 set slice_margin 9.0
 set slice_channel 11.88
+set slice_north_rows 16
 set slice_instance {u_slice(\d+)}
 set index_macro fakeram7_2048x39
 set index_macro_place {u_index_ram(\d+)}
@@ -36,6 +37,8 @@ set tap_reach 30
 set scan_enable scan_en
 set scan_chains {core_clk {16} ring_clk {17}}
 set async_inputs {core_rst_n ring_rst_n}
+# Each slice brings four chains of its own to the top's ports 0 to 15.
+set block_chains 4
 
 # Placement
 set place_density 0.60
