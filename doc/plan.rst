@@ -333,14 +333,15 @@ The macros are counted at 1.2 mW per ``fakeregfile_128x64`` and 2.5 mW per
 
 The top is fed from bumps on M9: 16 um pads on a 32 um checkerboard south of the
 slices, and two rows of five over each slice, centred on it, so that one pad of
-each rail lies on the slice's centre line. Pads of one rail are at least 45 um
-apart. The four slices draw about 65 mW each, 93% of the unit's power, on their
-M6 pins, nine VDD and nine VSS pins across their width. M8 and M9 carry power
-only, in straps 1.7 um and 2 um wide (the deck allows 2 um at most) on a 5.4 um
-pitch, about 70% of each layer, with the M8 straps in line with the slices' M6
-pin pairs. Over the slices the top's M7 straps are on a 5.4 um pitch, with a
-VDD strap on each slice's centre line, since the IR analysis takes each slice's
-current in at the middle of each of its M6 pins.
+each rail lies on the slice's centre line. Pads stand at least 32 um apart, and
+35 um between pads of one rail. The four slices draw about 65 mW each, 93% of
+the unit's power, on their M6 pins, nine VDD and nine VSS pins across their
+width. M8 and M9 carry power only, in straps 1.7 um and 2 um wide (the deck
+allows 2 um at most) on a 5.4 um pitch, about 70% of each layer, with the M8
+straps in line with the slices' M6 pin pairs. Over the slices the top's M7
+straps are on a 5.4 um pitch, with a VDD strap on each slice's centre line,
+since the IR analysis takes each slice's current in at the middle of each of its
+M6 pins.
 
 The SLVT share is at most 32% of cells; LVT is unrestricted.
 
