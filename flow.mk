@@ -206,8 +206,8 @@ eco-slice: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)
 
 .PHONY: eco-synth eco-slice
 
-# The top of the ECO revision: the base top's layout on the revised slice's abstract, with the nets at the slices
-# routed again, and streamed with the revised slice
+# The top of the ECO revision: the base top's layout on the revised slice's abstract,
+# streamed with the revised slice
 ECO_UNIT := build/scout_unit_eco
 ECO_SLICE_LEF := $(ECO_SLICE)/views/scout_slice_eco.lef
 $(ECO_UNIT)/6_final.odb: build/scout_unit/6_final.odb $(ECO_SLICE_LEF) flow/lib/platform.tcl flow/scout_unit/setup.tcl \
