@@ -182,6 +182,42 @@ record below each group explains the runs that decided something.
      -
      -
      - 11 runs pass; 99.6% lines; 27 of 30 and 20 of 20 mutants
+   * - ir-probe-1
+     - e623d9a, own PSM runs on the placed top
+     - static drop of grid variants, slices at 65.4 mW each
+     - 
+     -
+     -
+     -
+     -
+     - 14.3% / 10.6% with the old grid; 2.4% / 2.1% (VDD / VSS) with the committed one
+   * - unit-route-3
+     - e623d9a
+     - GDS, with the timing ECO stage
+     - -57.6 after the tree; -26.5 at global route; +122.2 at extraction
+     - 0 at extraction
+     - +8.7 at global route; -168.5 at extraction before the ECO, +10.0 after it
+     - 0
+     - 0 (router, 25.5 min on 12 threads; the ECO's reroute 24 min)
+     - 4.53 million fillers; 56,624 um2 of cells, 30%
+   * - unit-signoff-2
+     - e623d9a
+     - whole sign-off of the top
+     - -197.4 (SS)
+     - -2,471
+     - -16.8 (FF)
+     -
+     - 0 (router check and deck)
+     - see the record
+   * - flat-2
+     - e623d9a
+     - flat timing, both levels' sign-off parasitics
+     - -197.4 (SS)
+     - -2,443 (SS)
+     - -55.5 (FF), -4.9 (SS)
+     -
+     -
+     - 108,313 leaf cells
 
 slice-place-1: link credit
 --------------------------
@@ -563,3 +599,109 @@ The link ports and the top's grid are floorplan work: the slices need rows
 between their north edge and the die edge for the link buffers, and the top's
 M8 and M9 grid has to carry the slices' current to their M6 pins. The run is
 not recorded in runs/signoff.csv, since it failed.
+
+unit-route-3 and unit-signoff-2: the top placed and routed again
+----------------------------------------------------------------
+
+unit-signoff-1 and unit-eco-signoff-1 named the floorplan work. The top now
+keeps 16 rows (4.3 um) between the slices and its north edge, and each of the
+524 link ports gets a buffer there at the floorplan, since ``buffer_ports``
+leaves out ports that meet a block's pin. The slices' 16 chains reach top
+``scan_out[0..15]``. M1 to M5 are blocked over each slice, except 0.5 um strips
+at its pin edges: the three shorts of unit-eco-signoff-1 were top wires in gaps
+of the base slice's abstract (its south-edge strip below the first row, and one
+M5 gap) that the ECO slice's routing had since filled; the base top's GDS had
+none. M1 to M2 vias every 0.432 um instead of every cut pitch cut the router's
+memory from 26 to 13 GB and its time from two hours on 6 threads to 25 minutes on
+12.
+
+The drop analysis takes each slice's 65 mW in at the middle of each of its nine
+VDD and nine VSS M6 pins, so the first grid dropped 100 mV there (14.3%). A probe
+of our own (ir-probe-1: the placed top with each variant of the grid, the
+kit's layer resistances and the slices at 65.4 mW, in PSM) measured the
+changes before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M8 and M9 1.6 um at 16 um, bumps every 64 um
+     - 14.3%
+     - 10.6%
+   * - own M7 straps over the slices at 5.4 um, a pair at each slice's centre
+     - 11.1%
+     - not run
+   * - M8 1.7 um and M9 2 um at 5.4 um, bumps on a 32 um checkerboard
+     - 2.8%
+     - 2.7%
+   * - the same with a VDD strap on each slice's centre line and pads at
+       the slices' centres (committed, e623d9a)
+     - 2.4%
+     - 2.1%
+   * - M8 2 um wide, M5 at 2.7 um and the core's M7 at 5.4 um (not run through
+       the flow)
+     - 2.0 to 2.1%
+     - 1.8 to 2.0%
+
+The deck allows M8 and M9 2 um wide at most, so wider straps were not kept.
+
+The clock stage first cut every clock wire at 40 um (``repair_clock_nets``) to
+keep the builder's far leaf sinks under 60 ps of slew; that added 170 ps to the
+register tree at SS and left setup at -117.4 ps after the tree. It now buffers
+only groups of register clock pins more than 15 um from their driver (21
+buffers), and setup after the tree was -57.6 ps.
+
+At extraction, before the timing ECO stage, setup was +122.2 ps and hold
+-168.5 ps at FF on 2,044 endpoints. The clock of the top's gated registers runs
+through 16 delay buffers that the tree builder added to balance them with the
+register tree at SS; at FF those buffers are 14 ps each against 21 ps at SS,
+while the register tree scales about three times, so the gated registers are
+clocked 140 ps after the others at FF::
+
+    173.9  ^ idx_gap_event_reg/CLK                       (register tree, FF)
+    314.6  ^ u_top_node.gap_count[0]_reg/CLK             (delaybuf_1 to 16, ICG, FF)
+
+The ECO stage repaired hold to +10.0 ps in its own session and routed the top
+again (24 minutes, 0 markers).
+
+unit-signoff-2 (``signoff run signoff/scout_unit.toml``, complete, recorded in
+runs/signoff.csv) ended in ``SIGNOFF FAIL scout_unit: 25 passed; failed: slack,
+clocks, electrical; open: ir``. Structure, crossings, LVS, DRC, routing,
+placement, macros, grid, power and all function checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -197.4 ps at SS on 43 endpoints, the start, orbit and gap error
+       counters of the top node; hold -16.8 ps at FF on 83 trigger inputs
+     - the hold buffers for the gated registers at FF sit on the counters'
+       enable (eight in a row before a net of fanout 55), and cost those
+       paths over 200 ps at SS, where the two trees are balanced
+   * - clocks
+     - port skew 78.6 ps at SS (limit 47.2) at ``slice_data[701]_reg`` and two
+       more port registers
+     - the far-sink buffer of that lone flop adds a buffer's delay to its clock
+   * - electrical
+     - slew 446 ps at SS at ``wire9137/A`` (limit 320), 372 ps at a slice pin
+       buffer of the broadcast, 329 ps at one more pin
+     - long broadcast segments after the 100 um repair
+   * - ir (pending)
+     - VDD 2.41%, 16.8 mV at u_slice2 (limit 2%); VSS within 2% (estimate)
+     - the slices' current enters at their pins' middle
+
+Flat timing of this top and slice-signoff-5 (flat-2, 108,313 leaf cells) fails
+the same setup path at SS (-197.4 ps) and holds into slice 3 at FF (-55.5 ps,
+340 endpoints) and slice 2 (-8.9 ps); into slices 0 and 1 it now passes at
+both corners (flat-1: -75.1 ps), and the ring hops and return leg pass. The
+scan shift check of the final netlist passes: 18 chains, 17,498 flops.
+
+The next step is the clock tree: a gated branch balanced by a chain of lightly
+loaded buffers holds at one corner only, so the gates should sit on the
+register tree's lower levels (or the chain be built from loaded stages), and
+the far-sink buffer should not serve a port register.

@@ -32,3 +32,20 @@ scout_slice_eco,setup_slack_ns,0.001455
 scout_slice_eco,synth_cells,16586
 scout_slice_eco,timed_endpoints,17022
 scout_slice_eco,wire_length_um,159591
+scout_unit,bench_cycles,16491
+scout_unit,bench_sustained_from_ns,488
+scout_unit,bench_sustained_slots_per_crossing,44
+scout_unit,bench_sustained_to_ns,12450.4
+scout_unit,cell_area_um2,2456.92
+scout_unit,core_area_um2,191463
+scout_unit,die_area_um2,193776
+scout_unit,excepted_endpoints,320
+scout_unit,exceptions,9
+scout_unit,hold_slack_ns,-0.016802
+scout_unit,max_delays_ns,10.943
+scout_unit,period_ns,0.943
+scout_unit,power_mw,281.052
+scout_unit,setup_slack_ns,-0.197412
+scout_unit,synth_cells,7809
+scout_unit,timed_endpoints,12914
+scout_unit,wire_length_um,382456

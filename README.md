@@ -10,22 +10,24 @@ and holds the register ring. The design is in ASAP7 at 1.06 GHz (943 ps, SS),
 as a hardened slice `scout_slice` placed four times in the top `scout_unit`,
 with 34 memory macros.
 
-![The unit after clock tree synthesis](doc/unit_layout.png)
+![The routed unit](doc/unit_layout.png)
 
-*The top after clock tree synthesis (734 x 264 um): the four slices along the
-north edge as hardened blocks, the two index macros at the south centre, the
-top's own cells in grey, mostly the trigger input stages under the slices and
-the index logic between the macros. Drawn by `scripts/layout_picture.py` from
-the database of unit-cts-2 in runs/.*
+*The routed top (734 x 264 um): the four slices along the north edge as
+hardened blocks, the two index macros at the south centre, the top's own cells
+in grey, mostly the trigger input stages under the slices and the index logic
+between the macros. Drawn by `scripts/layout_picture.py` from the final
+database of unit-route-3 in runs/.*
 
 ## Status
 
 The slice and its ECO revision are signed off: `signoff run` gives
 `SIGNOFF PASS scout_slice` (run slice-signoff-5, flow of commit e667209) and
 `SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-2, flow of commit b178980). The
-top is not signed off yet, so the unit as a whole is not. The figures come from
-the runs named in [runs/README.rst](runs/README.rst); those of the buffer and
-index macros rest on their typical-only views and are estimates.
+top is not signed off, so the unit as a whole is not: its complete sign-off run
+(unit-signoff-2, flow of commit e623d9a) passes 25 checks, LVS, DRC and routing
+among them, and fails slack, clocks and electrical, with the IR drop open. The
+figures come from the runs named in [runs/README.rst](runs/README.rst); those of
+the buffer and index macros rest on their typical-only views and are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -34,16 +36,17 @@ index macros rest on their typical-only views and are estimates.
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
-| top scan | the slices' chains on their own top ports | the slices' `scan_out` pins are open and top `scan_out[0..15]` tied low: chain 0 ends after 958 flops | `scripts/scan_shift.sh` on unit-route-2 | open |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-3 | met |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 20 checks passed (equivalence, bench, gate-level simulation, routing, DRC among them); fails: slack (setup -39.5 ps SS on the broadcast to slice 3, hold -52.0 ps SS on the top's scan inputs), structure (open scan outputs), LVS (3 shorts), crossings (unlisted then), electrical (broadcast slew 452 ps, unbuffered link ports), IR drop (VDD 14.3%, VSS 10.6% against 2%, estimate), clock slew (227.6 ps) | unit-route-2, unit-eco-signoff-1 | open |
-| ECO revision of the top | signed off around the revised slice | same misses as the top, and the top still carries the base slice abstract | unit-eco-signoff-1 | open |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup -40.3 ps at SS into slice 3; hold -75.1 ps (SS) and -58.4 ps (FF) into slices 0 to 2; ring hops and return leg pass | flat-1 | open |
+| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 25 checks passed (structure, crossings, LVS, DRC, routing, macros, power, equivalence, bench, gate-level simulation among them); fails: slack (setup -197.4 ps SS on 43 endpoints of the top node's error counters, hold -16.8 ps FF on 83 trigger inputs), clocks (port skew 78.6 ps at 3 port registers, limit 47.2), electrical (broadcast slew 446 ps, limit 320) | unit-route-3, unit-signoff-2 | open |
+| top IR drop | at most 2% | VDD 2.41% at the slices' pin centres, VSS within 2% (estimate) | unit-signoff-2 | open |
+| ECO revision of the top | signed off around the revised slice | the base top's layout on the revised slice's abstract; its sign-off run is recorded in runs/ | unit-eco-signoff-2 | open |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup -197.4 ps at SS (the top node's counters); hold -55.5 ps (FF) into slice 3 and -8.9 ps into slice 2; slices 0 and 1, ring hops and return leg pass | flat-2 | open |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass (12 in the ECO revision); 99.6% lines, 99.1% branches; 27 of 30, 20 of 20 | bench-1, slice-signoff-5 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 86,000 in the four slices | slice-route-4 | below the estimates |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 108,313 leaf cells in the unit | slice-route-4, flat-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze).
@@ -69,8 +72,10 @@ a later orbit at a bx other than 0, no orbit marker is sent, and the receiver
 depends on the skipped count, which fails once it saturates or after a short
 orbit (design review, finding L4). The ECO revision's bench changes the
 pT-zero rule only while no record is under way, so a change in mid-record is
-specified but not tested. The top's register tree runs about 770 ps at SS, so
-its paths into the slices lean on hold buffers (1,471 after the tree).
+specified but not tested. The top's gated registers are clocked through 16
+delay buffers that balance them with the register tree at SS only; at FF they
+run 140 ps late, and the hold buffers that this calls for cost the top node's
+counters their setup at SS (runs/, unit-route-3).
 
 ## Layout of the repository
 
