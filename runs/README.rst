@@ -219,6 +219,15 @@ record below each group explains the runs that decided something.
      -
      - 108,313 leaf cells
 
+   * - unit-eco-signoff-2
+     - 87de712
+     - whole sign-off of the ECO top
+     - -197.4 (SS)
+     - -2,471
+     - -16.8 (FF)
+     -
+     - 0 (deck)
+     - the base top's layout on the revised slice's abstract
 slice-place-1: link credit
 --------------------------
 
@@ -705,3 +714,22 @@ The next step is the clock tree: a gated branch balanced by a chain of lightly
 loaded buffers holds at one corner only, so the gates should sit on the
 register tree's lower levels (or the chain be built from loaded stages), and
 the far-sink buffer should not serve a port register.
+
+unit-eco-signoff-2: the ECO revision's top
+------------------------------------------
+
+The ECO revision's top is the base top's final layout read on the revised
+slice's abstract (``flow/scout_unit_eco/final.tcl``) and streamed with the
+revised slice's GDS. A reroute of the 2,627 top nets whose pins span a slice was
+tried first: it left 4,298 router markers after its first pass and was stopped
+by the machine's memory beside a sign-off run, so the base routing stands, kept
+clear of the slice's inside by the blockages over the slices.
+
+``signoff run signoff/scout_unit_eco.toml`` (complete, recorded in
+runs/signoff.csv) passes frozen (placement, clock tree, ports, pins and
+outline of the base top), macros (the database now carries the revised
+abstract), LVS and DRC, and every function check with the ECO revision's
+bench. Slack, clocks, electrical and the IR drop fail with the base top's
+figures: setup -197.4 ps at SS, hold -16.8 ps at FF, port skew 78.6 ps, slew
+446 ps and VDD 2.41%, so the revised slice changed no path at the top. The
+routing check had not ended when this record was written.
