@@ -732,4 +732,5 @@ abstract), LVS and DRC, and every function check with the ECO revision's
 bench. Slack, clocks, electrical and the IR drop fail with the base top's
 figures: setup -197.4 ps at SS, hold -16.8 ps at FF, port skew 78.6 ps, slew
 446 ps and VDD 2.41%, so the revised slice changed no path at the top. The
-routing check had not ended when this record was written.
+routing check passes too: ``SIGNOFF FAIL scout_unit_eco: 26 passed; failed:
+slack, clocks, electrical; open: ir``.

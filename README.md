@@ -40,7 +40,7 @@ the buffer and index macros rest on their typical-only views and are estimates.
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
 | top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 25 checks passed (structure, crossings, LVS, DRC, routing, macros, power, equivalence, bench, gate-level simulation among them); fails: slack (setup -197.4 ps SS on 43 endpoints of the top node's error counters, hold -16.8 ps FF on 83 trigger inputs), clocks (port skew 78.6 ps at 3 port registers, limit 47.2), electrical (broadcast slew 446 ps, limit 320) | unit-route-3, unit-signoff-2 | open |
 | top IR drop | at most 2% | VDD 2.41% at the slices' pin centres, VSS within 2% (estimate) | unit-signoff-2 | open |
-| ECO revision of the top | signed off around the revised slice | the base top's layout on the revised slice's abstract; frozen, macros, LVS and DRC pass; slack, clocks, electrical and IR fail with the base top's figures | unit-eco-signoff-2 | open |
+| ECO revision of the top | signed off around the revised slice | the base top's layout on the revised slice's abstract; SIGNOFF FAIL, 26 checks passed (frozen, macros, LVS, DRC and routing among them); slack, clocks, electrical and IR fail with the base top's figures | unit-eco-signoff-2 | open |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup -197.4 ps at SS (the top node's counters); hold -55.5 ps (FF) into slice 3 and -8.9 ps into slice 2; slices 0 and 1, ring hops and return leg pass | flat-2 | open |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass (12 in the ECO revision); 99.6% lines, 99.1% branches; 27 of 30, 20 of 20 | bench-1, slice-signoff-5 | met |
