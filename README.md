@@ -75,7 +75,12 @@ pT-zero rule only while no record is under way, so a change in mid-record is
 specified but not tested. The top's gated registers are clocked through 16
 delay buffers that balance them with the register tree at SS only; at FF they
 run 140 ps late, and the hold buffers that this calls for cost the top node's
-counters their setup at SS (runs/, unit-route-3).
+counters their setup at SS (runs/, unit-route-3). The final stage's own timing
+report leaves 22,129 drivers without parasitics after extraction, so its hold
+figure (-37.5 ps) is not trustworthy; the timing ECO stage reported +10.0 ps of
+hold where the sign-off found -16.8 ps at FF. The ECO top keeps the base top's
+routing, since its trial reroute of the nets at the slices did not converge;
+the blockages over the slices are what keep the two apart.
 
 ## Layout of the repository
 
