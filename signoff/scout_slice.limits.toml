@@ -28,3 +28,9 @@ macro_mw.fakeregfile_128x64 = 1.2
 [[goal]]
 figure = "bench_sustained_slots_per_crossing"
 min = 44.0
+
+# Outline at RTL freeze: 170 x 69 um, which places the slice's cells and eight macros at the specified 46%
+[[goal]]
+figure = "die_area_um2"
+min = 11700.0
+max = 11750.0

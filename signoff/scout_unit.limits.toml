@@ -55,3 +55,8 @@ macro_mw.fakeram7_2048x39 = 2.5
 [[goal]]
 figure = "bench_sustained_slots_per_crossing"
 min = 44.0
+
+# Outline at RTL freeze: 734 x 264 um, four slices with channels of at most 12 um over the index strip
+[[goal]]
+figure = "die_area_um2"
+max = 193800.0
