@@ -74,6 +74,7 @@
       "+test=link_credits +seed=3",
       "+test=index_credits +seed=4",
       "+test=index_saturation +seed=5",
+      "+test=index_resume +seed=12",
       "+test=malformed +seed=6",
       "+test=registers +seed=7",
       "+test=reset_traffic +seed=8",

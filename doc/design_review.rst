@@ -173,8 +173,13 @@ Findings during implementation
        skipped entries, but not once the count saturates at 4095 or after a
        short orbit.
      - medium
-     - None yet; the interface states the rule and its limit.
-     - ``+test=index_saturation`` shows the case; open
+     - A gap that resumes in a later orbit than the last orbit marker is
+       followed by the marker of the resume orbit, whatever the resume bx, so
+       the receiver never counts orbits from the skipped entries (interface,
+       section Index link). The change was reviewed on its own; see below.
+     - ``+test=index_resume`` (short orbit, resume at bx 400 of a later orbit)
+       and ``+test=index_saturation`` (resume in a later orbit after a
+       saturated count), both checked by the bench's index receiver
    * - L5
      - Assertions in the RTL fired at time zero from a random start, before the
        reset synchroniser had acted, so every gate-level run failed.
@@ -202,3 +207,73 @@ Findings during implementation
      - The slices hang 80 ps later; the top's paths into the slices and the
        credit inputs take hold buffers.
      - unit-cts-2 and unit-route-2; the top's sign-off and flat timing
+
+Review of the index link change
+-------------------------------
+
+The change for L4 was reviewed by a reviewer with no part in it, who had the
+requirements, the reader, the model's index part and the interface text. Its
+first version sent a marker after every gap beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - G1
+     - A marker after every gap beat costs two beats for each overwrite and
+       waits for two credits, during which no entry is read. With credits
+       returned at one or two a crossing, the reader sent no entry at all
+       (394 gaps in 400 crossings, against 346 and 798 entries before).
+     - high
+     - The marker follows only a gap that resumes in a later orbit than the
+       last marker; a gap inside the marker's orbit is followed by entries as
+       before.
+     - ``+test=index_credits`` and ``+test=index_saturation`` (entry counts
+       as before the change)
+   * - G2
+     - The interface said that every gap beat is followed directly by the
+       marker, but a writer that overtakes again after the gap beat has left
+       brings a second gap beat first.
+     - medium
+     - The interface describes a run of gap beats that ends with the marker;
+       the bench's receiver accepts it.
+     - ``+test=index_credits``
+   * - G3
+     - The interface did not say that a marker's first beat waits for two
+       credits, so ``IDX_CREDITS`` of 1 would never send the first marker.
+     - low
+     - Stated in the interface, with ``IDX_CREDITS`` at least 2.
+     - none; no test loads a single credit
+   * - G4
+     - A flag for the orbit having moved since the last marker duplicated
+       ``marker_pending`` one cycle late and needed an argument about write
+       spacing.
+     - low
+     - Dropped: a lap sets ``marker_pending``, and an overwrite leaves it as it
+       is.
+     - ``+test=index_resume``
+   * - G5
+     - Right after a lap, while credits come back one at a time, later gap
+       beats go ahead of the waiting marker (47 in ``index_credits``).
+     - low
+     - Accepted and stated in the interface.
+     - ``+test=index_credits``
+   * - G6
+     - The model cancelled a started marker on an overwrite, which the RTL never
+       does; reachable only through a credit load of 0 in the first beat's
+       cycle.
+     - low
+     - The model keeps the second beat due.
+     - none; no test loads credits during traffic
+   * - G7
+     - No test reaches a resume at bx 0 followed by its marker, or a reset with
+       a gap or marker pending.
+     - low
+     - Open; the reviewer's own runs showed both right, but they are not in
+       the bench.
+     - none

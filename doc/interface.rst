@@ -264,7 +264,9 @@ is under way, and from then on returned credits count. The index link works in
 the same way with ``IDX_CREDITS``, except that its credit pin is registered and
 an entry is read from the index memory only against a credit. There a returned
 credit is counted from cycle t+1, and a beat that was waiting for it leaves
-within six cycles.
+within six cycles. An orbit marker's first beat leaves only with two credits in
+hand, because its second beat follows directly, so ``IDX_CREDITS`` must be at
+least 2.
 
 While ``link<k>_valid`` is low, ``link<k>_last`` is low and ``link<k>_data``
 keeps the last beat's value.
@@ -363,11 +365,20 @@ whole orbit behind), the reader moves to the entry after the overwritten one. It
 then sends a gap beat before its next entry, with the bx of that entry and the
 number of entries skipped since the last beat. If the writer overtakes again
 before the gap beat leaves, the pending gap beat takes the new resume bx and the
-sum of the skipped entries. When the resume bx is 0, the orbit marker follows
-the gap beat. A resume point in a later orbit with a bx other than 0 gets no
-marker; the receiver finds the orbit from the skipped count, which is exact
-while the count stays below 4095 and the orbits have their full length. While ``idx_valid`` is low, ``idx_last`` is low and ``idx_data``
-keeps its value.
+sum of the skipped entries. When reading resumes in a later orbit than that of
+the last orbit marker sent, whatever the resume bx, the marker of the resume
+orbit follows the gap beat, and then the entries from the resume point on. If
+the writer overtakes again after the gap beat has left but before the marker,
+another gap beat comes first, so such a run of gap beats always ends with the
+marker and no entry comes between them. While credits come back one at a
+time, the marker waits for its two and later gap beats may go first. A gap that
+resumes in the orbit of the last marker gets no marker, so that a link short of
+credits does not spend them on markers. A receiver therefore knows the orbit of every entry from the
+last marker and the last gap beat's resume bx, and never depends on the
+skipped count, which saturates at 4095 and does not tell a short orbit. When
+the resume bx is 0, the marker is the orbit's own, so it is sent once.
+
+While ``idx_valid`` is low, ``idx_last`` is low and ``idx_data`` keeps its value.
 
 Register ring
 -------------
@@ -527,8 +538,9 @@ Top, node 0
      - ``IDX_CREDITS``
      - RW
      - 0
-     - write loads bits 7:0 as the index link's credit count and starts counting
-       returns; read gives the count in bits 7:0 and bit 8 set once loaded
+     - write loads bits 7:0 as the index link's credit count (at least 2) and
+       starts counting returns; read gives the count in bits 7:0 and bit 8 set
+       once loaded
    * - 0x03
      - ``CROSSING``
      - RO

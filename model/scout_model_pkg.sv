@@ -749,6 +749,8 @@ package scout_model_pkg;
     bit marker_sent = 0;
     bit marker_second = 0;
     bit gap_pending = 0;
+    bit resume_marker = 0;
+    longint marker_orbit = -1;
     int skipped = 0;
     credit_c index_credit;
     history_c scratch;
@@ -793,6 +795,8 @@ package scout_model_pkg;
       marker_sent = 0;
       marker_second = 0;
       gap_pending = 0;
+      resume_marker = 0;
+      marker_orbit = -1;
       skipped = 0;
       index_credit.reset(cycle);
       scratch.reset_at(cycle, 0);
@@ -868,7 +872,6 @@ package scout_model_pkg;
           position = previous + 1;
           gap_pending = 1;
           marker_sent = 0;
-          marker_second = 0;
         end
         owner[address] = stored;
         stored++;
@@ -898,15 +901,18 @@ package scout_model_pkg;
         want_last = 1;
         marker_second = 0;
         marker_sent = 1;
+        resume_marker = 0;
+        marker_orbit = orbit_at(position);
         markers_checked++;
       end else if (gap_pending) begin
         want = {12'((skipped > GAP_LIMIT) ? GAP_LIMIT : skipped), 12'(bx_at(position)), 3'd2, CONTROL_CODE};
         want_last = 0;
         gap_pending = 0;
+        resume_marker = orbit_at(position) != marker_orbit;
         skipped = 0;
         gaps.add(cycle, EVENT_COUNT, 0);
         gaps_checked++;
-      end else if (bx_at(position) == 0 && !marker_sent) begin
+      end else if (resume_marker || (bx_at(position) == 0 && !marker_sent)) begin
         want = {24'd0, 3'd1, CONTROL_CODE};
         want_last = 0;
         marker_second = 1;
@@ -940,6 +946,9 @@ package scout_model_pkg;
       never = 64'sh3FFF_FFFF_FFFF_FFFF;
       apply_stores(t);
       if (position >= stored) return never;
+      // An orbit marker leaves only with two credits in hand, since its beats go back to back.
+      if ((resume_marker || (gap_pending == 0 && bx_at(position) == 0 && !marker_sent)) && index_credit.count < 2)
+        return never;
       if (stored + 1 < open_of.size() && open_of[stored + 1] <= t)
         if (bx_of[stored] == 0 || owner[bx_of[stored]] >= position) return never;
       return open_of[position + 1] + STORE_DELAY;
@@ -947,7 +956,7 @@ package scout_model_pkg;
 
     function bit index_caught_up(longint t);
       apply_stores(t);
-      return position == stored && !gap_pending && !marker_second;
+      return position == stored && !gap_pending && !resume_marker && !marker_second;
     endfunction
 
     // Registers

@@ -1,6 +1,7 @@
 // Index reader. We follow the writer through the orbit, read each stored entry
 // in the cycles that the writer leaves free, correct it and queue it for the
-// index link, with an orbit marker ahead of each entry of bx 0. An entry is read
+// index link, with an orbit marker ahead of each entry of bx 0 and after each
+// gap beat that resumes in a later orbit than the last marker. An entry is read
 // only against a credit held and never just before a write overtakes it, so its
 // beat leaves before that write. When the writer, a whole orbit ahead,
 // overwrites the entry that we would read next, we step past it and owe a gap
@@ -158,10 +159,12 @@ module scout_index_reader (
         read_bx <= read_bx + 12'd1;
       orbit_step <= lapped;
       skip_add <= lapped || overwrite;
-      if (lapped || overwrite) begin
+      // A lap resumes in the next orbit, whose marker then follows the gap beat. A
+      // marker already pending stays so through an overwrite.
+      if (lapped || overwrite)
         gap_pending <= 1'b1;
-        marker_pending <= 1'b0;
-      end
+      if (lapped)
+        marker_pending <= 1'b1;
     end else begin
       orbit_step <= 1'b0;
       skip_add <= 1'b0;

@@ -108,6 +108,8 @@ module scout_unit_tb;
   localparam int ANSWER_LIMIT = 60;
   localparam int FRAME_AHEAD = 400;
   localparam int INDEX = 4;
+  localparam bit [2:0] MARKER_TYPE = 3'd1;
+  localparam bit [2:0] GAP_TYPE = 3'd2;
 
   string test = "sustained_workload";
   int seed = 1;
@@ -141,6 +143,32 @@ module scout_unit_tb;
   receiver_c receiver[5];
   longint last_beat_cycle[5] = '{default: 0};
   int index_stall = 0;
+
+  // Index receiver, which places entries from the index stream alone
+  typedef enum {
+    RECEIVE_ANY,
+    RECEIVE_RESUME,
+    RECEIVE_ORBIT
+  } receive_state_t;
+
+  receive_state_t receive_state = RECEIVE_ANY;
+  bit receive_aligned = 0;
+  bit receive_opened = 0;
+  bit receive_after_gap = 0;
+  int unsigned receive_orbit = 0;
+  int receive_bx = 0;
+  int gap_resume_bx = 0;
+  int gap_skipped = 0;
+  bit gap_saturated = 0;
+  bit entry_seen = 0;
+  int unsigned entry_orbit = 0;
+  int entry_bx = 0;
+  int received_entries = 0;
+  int received_gaps = 0;
+  int resumed_entries = 0;
+  int later_resumes = 0;
+  int saturated_resumes = 0;
+  bit [7:0] planned_byte[longint];
 
   // Ring host state
   bit host_present = 0;
@@ -264,6 +292,8 @@ module scout_unit_tb;
              model.errors_checked, ring_commands);
     $display("of the packets: %0d run words and %0d truncated headers; %0d crossings lost; %0d crossings near a space limit settled by their index entry",
              runs, truncated, lost, near);
+    $display("index receiver: %0d entries placed, %0d of them after a gap beat; %0d gap beats, %0d resumes in a later orbit at a bx other than 0, %0d of them after a skipped count of %0d",
+             received_entries, resumed_entries, received_gaps, later_resumes, saturated_resumes, GAP_LIMIT);
     if (reason != "") $display("stopped: %s", reason);
     if (errors == 0 && reason == "") $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -284,6 +314,7 @@ module scout_unit_tb;
       frames.delete();
       traffic_epoch++;
       for (int k = 0; k < 5; k++) receiver[k].empty();
+      receive_reset();
     end else if (core_rst_n && core_held) begin
       core_held = 0;
       core_rise = cycle - 1;
@@ -330,7 +361,11 @@ module scout_unit_tb;
         fail($sformatf("index link cycle %0d: valid %0d last %0d while the core is in reset", cycle, idx_valid, idx_last));
       reference_valid[INDEX] = 0;
     end else if (idx_valid) begin
+      int crossing;
+      model.apply_stores(cycle - 1);
+      crossing = model.position;
       model.idx_beat(cycle, idx_last, idx_data);
+      receive_index_beat(idx_last, idx_data, crossing);
       receiver[INDEX].beat(cycle);
       idx_reference = idx_data;
       reference_valid[INDEX] = 1;
@@ -363,6 +398,112 @@ module scout_unit_tb;
     if (index_stall > INDEX_WAIT)
       fail($sformatf("index link cycle %0d: idle for %0d cycles with %0d credits while entries wait since cycle %0d",
                      cycle, index_stall, model.index_credit.count, model.index_waiting_since(cycle)));
+  endfunction
+
+  // Index receiver
+  // It follows the index link as the DAQ would, from the beats alone: entries
+  // advance the bx, markers set the orbit, and a gap beat sets the resume bx for
+  // the marker or entry that follows it. A missing marker places the entries in
+  // the wrong orbit. The crossing that the model expects tells
+  // whether each entry was placed right, and the slice 0 byte planned for that
+  // orbit and bx is checked without the model.
+  function automatic void receive_reset();
+    receive_state = RECEIVE_ANY;
+    receive_aligned = 0;
+    receive_opened = 0;
+    receive_after_gap = 0;
+    gap_saturated = 0;
+    entry_seen = 0;
+  endfunction
+
+  function automatic void receive_index_beat(bit last, bit [31:0] data, int crossing);
+    string beat;
+    longint place;
+    beat = describe_index_beat(data, last);
+
+    // orbit number, the marker's second beat
+    if (receive_state == RECEIVE_ORBIT) begin
+      receive_state = RECEIVE_ANY;
+      if (!last) begin
+        fail($sformatf("index receiver cycle %0d: %s where the second beat of an orbit marker is due", cycle, beat));
+        receive_aligned = 0;
+        return;
+      end
+      if (receive_after_gap) begin
+        receive_after_gap = 0;
+        if (entry_seen && !(data > entry_orbit || (data == entry_orbit && gap_resume_bx > entry_bx)))
+          fail($sformatf("index receiver cycle %0d: resume at orbit %0d bx %0d is not after the last entry, orbit %0d bx %0d",
+                         cycle, data, gap_resume_bx, entry_orbit, entry_bx));
+        if (entry_seen && data > entry_orbit && gap_resume_bx != 0) begin
+          later_resumes++;
+          if (gap_saturated) saturated_resumes++;
+          $display("index receiver cycle %0d: resume at orbit %0d bx %0d after the entry of orbit %0d bx %0d, %0d skipped",
+                   cycle, data, gap_resume_bx, entry_orbit, entry_bx, gap_skipped);
+        end
+        receive_bx = gap_resume_bx;
+      end else begin
+        if (receive_opened && receive_aligned && data != receive_orbit + 1)
+          fail($sformatf("index receiver cycle %0d: orbit marker of orbit %0d follows orbit %0d without a gap beat",
+                         cycle, data, receive_orbit));
+        if (!receive_opened && data != 0)
+          fail($sformatf("index receiver cycle %0d: the stream opens with the marker of orbit %0d", cycle, data));
+        receive_bx = 0;
+      end
+      receive_orbit = data;
+      receive_aligned = 1;
+      receive_opened = 1;
+      return;
+    end
+
+    // entry
+    // An entry straight after a gap beat resumes in the orbit of the last marker.
+    if (data[4:0] != CONTROL_CODE) begin
+      if (receive_state == RECEIVE_RESUME) begin
+        receive_state = RECEIVE_ANY;
+        receive_after_gap = 0;
+        if (entry_seen && entry_orbit == receive_orbit && gap_resume_bx <= entry_bx)
+          fail($sformatf("index receiver cycle %0d: resume at bx %0d of orbit %0d is not after the last entry, bx %0d",
+                         cycle, gap_resume_bx, receive_orbit, entry_bx));
+        receive_bx = gap_resume_bx;
+      end
+      if (!receive_opened) fail($sformatf("index receiver cycle %0d: %s before the first orbit marker", cycle, beat));
+      if (!receive_aligned) return;
+      if (last) fail($sformatf("index receiver cycle %0d: %s carries idx_last", cycle, beat));
+      received_entries++;
+      if (received_gaps > 0) resumed_entries++;
+      if (crossing < model.crossings()
+          && (receive_orbit != model.orbit_of[crossing] || receive_bx != model.bx_of[crossing]))
+        fail($sformatf("index receiver cycle %0d: entry placed at orbit %0d bx %0d, but it is crossing %0d of orbit %0d bx %0d",
+                       cycle, receive_orbit, receive_bx, crossing, model.orbit_of[crossing], model.bx_of[crossing]));
+      place = longint'(receive_orbit) * ORBIT_CROSSINGS + receive_bx;
+      if (planned_byte.exists(place) && data[7:0] != planned_byte[place])
+        fail($sformatf("index receiver cycle %0d: entry placed at orbit %0d bx %0d has slice 0 byte %h, planned %h",
+                       cycle, receive_orbit, receive_bx, data[7:0], planned_byte[place]));
+      entry_seen = 1;
+      gap_saturated = 0;
+      entry_orbit = receive_orbit;
+      entry_bx = receive_bx;
+      receive_bx++;
+      return;
+    end
+
+    // control beats
+    if (last) fail($sformatf("index receiver cycle %0d: %s carries idx_last", cycle, beat));
+    if (data[7:5] == MARKER_TYPE) begin
+      if (data[31:8] != 0) fail($sformatf("index receiver cycle %0d: %s has bits 31:8 set", cycle, beat));
+      receive_state = RECEIVE_ORBIT;
+    end else if (data[7:5] == GAP_TYPE) begin
+      if (data[19:8] >= ORBIT_CROSSINGS)
+        fail($sformatf("index receiver cycle %0d: %s resumes outside the orbit", cycle, beat));
+      gap_resume_bx = data[19:8];
+      gap_skipped = data[31:20];
+      if (gap_skipped == GAP_LIMIT) gap_saturated = 1;
+      received_gaps++;
+      receive_after_gap = 1;
+      receive_state = RECEIVE_RESUME;
+    end else begin
+      fail($sformatf("index receiver cycle %0d: %s has no known type", cycle, beat));
+    end
   endfunction
 
   function automatic void drive_inputs();
@@ -795,6 +936,7 @@ module scout_unit_tb;
       "link_credits": test_link_credits();
       "index_credits": test_index_credits();
       "index_saturation": test_index_saturation();
+      "index_resume": test_index_resume();
       "malformed": test_malformed();
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
@@ -954,9 +1096,13 @@ module scout_unit_tb;
   endtask
 
   // The index reader held from the entry of crossing sent until the start of crossing resume plus 20
-  // cycles, which falls between two index writes
-  task automatic index_hold(int sent, int resume, int empty_percent, int markers);
+  // cycles, which falls between two index writes. Orbit 1 is second_orbit crossings long. Without trickle,
+  // every credit comes back at once at the resume.
+  task automatic index_hold(int sent, int resume, int empty_percent, int markers, int second_orbit = ORBIT_CROSSINGS,
+                            bit trickle = 1);
     int total;
+    int orbit_number;
+    int bx;
     time_limit = 500000.0;
     receiver[INDEX].budget = 2 + sent - receiver[INDEX].depth;
     start_unit(1);
@@ -967,21 +1113,21 @@ module scout_unit_tb;
         while (cycle < model.open_of[resume] + 20) @(negedge core_clk);
 
         // a credit about once a crossing keeps the reader an orbit behind, overtaken now and then
-        for (int c = 0; c < 12 * 26; c++) begin
+        for (int c = 0; c < 12 * 26 && trickle; c++) begin
           receiver[INDEX].budget = receiver[INDEX].returned + 1;
           wait_cycles(rng.range(20, 33));
         end
         receiver[INDEX].budget = -1;
       end
     join_none
+    orbit_number = 0;
+    bx = 0;
     for (int c = 0; c < total; c++) begin
       crossing_plan p;
-      int orbit_number;
-      int bx;
+      int objects;
       p = new();
       p.spacing = next_spacing();
-      orbit_number = c / ORBIT_CROSSINGS;
-      bx = c % ORBIT_CROSSINGS;
+      p.orbit_start = (bx == 0);
       for (int s = 0; s < 4; s++) begin
         bit empty;
         empty = rng.chance(empty_percent);
@@ -990,14 +1136,22 @@ module scout_unit_tb;
         p.compact(s, empty ? 0 : rng.range(1, 8));
       end
       // slice 0's count differs between neighbouring entries and between orbits at one bx
-      p.compact(0, 4 * ((bx + 3 * orbit_number) % 6) + 1);
+      objects = 4 * ((bx + 3 * orbit_number) % 6) + 1;
+      p.compact(0, objects);
+      planned_byte[longint'(orbit_number) * ORBIT_CROSSINGS + bx] = {3'b000, 5'((objects + 3) / 4 + 1)};
       push_crossing(p);
+
+      bx++;
+      if (bx == ((orbit_number == 1) ? second_orbit : ORBIT_CROSSINGS)) begin
+        bx = 0;
+        orbit_number++;
+      end
     end
     push_flush();
     drain(12000);
     read_all_registers();
     expect_at_least("index entries", model.entries_checked, total - 4400);
-    expect_at_least("gap beats", model.gaps_checked, 3);
+    expect_at_least("gap beats", model.gaps_checked, trickle ? 3 : 1);
     expect_at_least("orbit markers", model.markers_checked, markers);
     expect_at_least("packets", packets_checked(), total / 2);
   endtask
@@ -1008,10 +1162,26 @@ module scout_unit_tb;
     index_hold(2850, 2 * ORBIT_CROSSINGS, 60, 2);
   endtask
 
-  // Held for 2.2 orbits, overtaken 4100 times, so that the skipped count saturates
+  // Held for 2.2 orbits, overtaken 4100 times, so that the skipped count saturates, and resumed at about
+  // bx 636 of orbit 1
   task automatic test_index_saturation();
     index_hold(100, 100 + ORBIT_CROSSINGS + 4100, 80, 2);
+    expect_resumes(1);
   endtask
+
+  // Held from bx 3000 of orbit 0 past an orbit 1 of 2000 crossings. The writer's start of orbit 2 laps the
+  // reader, which resumes at about bx 400 of orbit 1 with all its credits back.
+  task automatic test_index_resume();
+    index_hold(3000, ORBIT_CROSSINGS + 2000 + 400, 60, 3, 2000, 0);
+    expect_resumes(0);
+  endtask
+
+  // The resume that the index tests are built for, as the index receiver saw it
+  function automatic void expect_resumes(bit saturated);
+    expect_at_least("resumes in a later orbit at a bx other than 0", later_resumes, 1);
+    if (saturated) expect_at_least("of them with the skipped count saturated", saturated_resumes, 1);
+    expect_at_least("entries placed after a gap beat", resumed_entries, 1000);
+  endfunction
 
   // Blocks of frames for records that break the rules
   function automatic void block_of(ref frame_t block[$], input int length);
