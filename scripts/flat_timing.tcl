@@ -10,7 +10,7 @@ set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
 set reports [file normalize [setting FLAT_REPORTS $root/build/flat/${mode}_$corner]]
 file mkdir $reports
-foreach file {link.log parasitics.log annotation.rpt check_setup.rpt crossings.rpt} { file delete $reports/$file }
+foreach file {link.log parasitics.log annotation.rpt check_setup.rpt clocks.rpt crossings.rpt} { file delete $reports/$file }
 set failures {}
 
 proc note {text} { puts "flat $::mode $::corner: $text" }
@@ -249,6 +249,199 @@ foreach {side check} {max setup min hold} {
     report_checks -path_delay $side -group_path_count 20 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $reports/$check.rpt
 }
+
+# Clock arrivals
+proc rise_arrivals {pin} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        if {![dict exists $found $clock] || $time > [dict get $found $clock]} { dict set found $clock $time }
+    }
+    $paths finish
+    return $found
+}
+
+proc block_instance {name} {
+    foreach instance $::instances { if {[string first $instance/ $name] == 0} { return $instance } }
+    return ""
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+proc arrival_row {label times} {
+    if {![llength $times]} {
+        failure "no clock arrival for [string trim $label]"
+        lappend ::clock_rows [format "%-56s %6d %8s %8s %8s %8s" $label 0 - - - -]
+        return
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend ::clock_rows [format "%-56s %6d %8s %8s %8s %8s" $label [llength $times] [picoseconds $low] \
+        [picoseconds [mean $times]] [picoseconds $high] [picoseconds [expr {$high - $low}]]]
+}
+
+# Registers by level and clock
+set top_arrivals [dict create core_clk {} ring_clk {}]
+set block_arrivals {}
+foreach instance $instances { dict set block_arrivals $instance {} }
+set clock_pins {}
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macros} continue
+    set register [get_full_name [$pin instance]]
+    dict set clock_pins $register [get_full_name $pin]
+    set arrivals [rise_arrivals $pin]
+    if {![dict size $arrivals]} { lappend unclocked $register }
+    set instance [block_instance $register]
+    dict for {clock time} $arrivals {
+        if {$instance eq ""} {
+            dict set top_arrivals $clock $register $time
+        } elseif {$clock eq "core_clk"} {
+            dict set block_arrivals $instance $register $time
+        }
+    }
+}
+if {[llength $unclocked]} { failure "[llength $unclocked] registers without a propagated rise clock arrival, first [lindex $unclocked 0]" }
+set core [dict get $top_arrivals core_clk]
+set clock_rows {}
+arrival_row "top core_clk" [dict values $core]
+
+# Top registers behind each clock gate
+set grouped {}
+set gates 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    if {[block_instance $name] ne ""} continue
+    incr gates
+    set behind {}
+    foreach pin [get_fanout -from [$gate find_pin GCLK] -flat] {
+        set register [get_full_name [$pin instance]]
+        if {[dict exists $core $register] && [dict get $clock_pins $register] eq [get_full_name $pin]} {
+            dict set behind $register [dict get $core $register]
+            dict set grouped $register 1
+        }
+    }
+    arrival_row "  behind $name" [dict values $behind]
+}
+if {!$gates} { failure "no clock gate in $top outside the blocks" }
+
+# Top registers on port paths
+set port_registers {}
+# Clock ports are left out, since their fanout runs on through every register.
+set ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]
+set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+foreach pin [concat $ends $starts] {
+    set register [get_full_name [$pin instance]]
+    if {[dict exists $core $register]} {
+        dict set port_registers $register [dict get $core $register]
+        dict set grouped $register 1
+    }
+}
+arrival_row "  on port paths" [dict values $port_registers]
+arrival_row "  rest" [lmap register [dict keys $core] { if {[dict exists $grouped $register]} continue; dict get $core $register }]
+# A block timed alone has no ring clock.
+if {[llength [get_clocks -quiet ring_clk]]} { arrival_row "top ring_clk" [dict values [dict get $top_arrivals ring_clk]] }
+
+# The top's sign-off holds these within 5% of the period from the mean.
+set period [[sta::find_clock core_clk] period]
+set offset ""
+if {[dict size $port_registers]} {
+    set top_mean [mean [dict values $core]]
+    dict for {register time} $port_registers {
+        if {$offset eq "" || abs($time - $top_mean) > abs($offset)} {
+            set offset [expr {$time - $top_mean}]
+            set farthest $register
+        }
+    }
+}
+
+# Blocks
+set boundary_rows {}
+set boundary_worst ""
+foreach instance $instances {
+    # A hierarchical pin has no arrival of its own, so the block's clock is read at the leaf loads of its net.
+    set buffers {}
+    set pin [lindex [get_pins -quiet $instance/core_clk] 0]
+    if {$pin ne ""} {
+        foreach load [sta::net_load_pins [$pin net]] {
+            set arrivals [rise_arrivals $load]
+            if {[block_instance [get_full_name $load]] eq $instance && [dict exists $arrivals core_clk]} {
+                lappend buffers [dict get $arrivals core_clk]
+            }
+        }
+    }
+    arrival_row "$instance core_clk pin, first buffers" $buffers
+    set registers [dict values [dict get $block_arrivals $instance]]
+    arrival_row "$instance registers" $registers
+
+    # Top registers on each side
+    set launching {}
+    set inputs [get_pins -quiet $instance/* -filter "direction == input"]
+    if {[llength $inputs]} {
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            set register [get_full_name [$start instance]]
+            if {[dict exists $core $register]} { dict set launching $register [dict get $core $register] }
+        }
+    }
+    set capturing {}
+    set outputs [get_pins -quiet $instance/* -filter "direction == output"]
+    if {[llength $outputs]} {
+        foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+            set register [get_full_name [$end instance]]
+            if {[dict exists $core $register]} { dict set capturing $register [dict get $core $register] }
+        }
+    }
+    set row [format "%-10s" $instance]
+    if {[llength $registers]} {
+        set block_mean [mean $registers]
+        append row [format " %8s" [picoseconds $block_mean]]
+    } else {
+        append row [format " %8s" -]
+    }
+    foreach {side found} [list launching $launching capturing $capturing] {
+        if {![dict size $found] || ![llength $registers]} {
+            failure "no boundary skew of $instance to the top registers $side"
+            append row [format "   %6d %8s %8s" [dict size $found] - -]
+            continue
+        }
+        set side_mean [mean [dict values $found]]
+        set skew [expr {$block_mean - $side_mean}]
+        if {$boundary_worst eq "" || abs($skew) > abs($boundary_worst)} { set boundary_worst $skew }
+        append row [format "   %6d %8s %8s" [dict size $found] [picoseconds $side_mean] [picoseconds $skew]]
+    }
+    lappend boundary_rows $row
+}
+
+# Report
+set lines [list "Clock arrival at the clock pins, $mode $corner: latest rise, ps" ""]
+lappend lines [format "%-56s %6s %8s %8s %8s %8s" group count min mean max spread]
+lappend lines {*}$clock_rows ""
+if {$offset eq ""} {
+    failure "no port path register to measure from the top mean"
+} else {
+    lappend lines [format "Port path register farthest from the top mean: %s, %+.1f ps (5%% of the period is %s ps)" \
+        $farthest [expr {$offset * 1e12}] [picoseconds [expr {0.05 * $period}]]]
+}
+if {[llength $instances]} {
+    lappend lines "" "Boundary skew: block register mean minus the mean of the top registers on each side"
+    lappend lines [format "%-10s %8s   %6s %8s %8s   %6s %8s %8s" block mean launch mean skew capture mean skew] {*}$boundary_rows
+}
+set stream [open $reports/clocks.rpt w]
+puts $stream [join $lines \n]
+close $stream
+
+# Summary line
+set figures {}
+if {[dict size $core]} {
+    set times [dict values $core]
+    lappend figures "top mean [picoseconds [mean $times]] spread [picoseconds [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]"
+}
+if {$offset ne ""} { lappend figures [format "port register %+.1f" [expr {$offset * 1e12}]] }
+if {$boundary_worst ne ""} { lappend figures [format "boundary skew %+.1f" [expr {$boundary_worst * 1e12}]] }
+note [format "%-28s %s ps" "clock arrival" [join $figures "  "]]
 
 # Paths across the block boundaries
 proc crossing {name args} {
