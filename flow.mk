@@ -18,8 +18,8 @@ STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
-STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl
-STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl
+STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl flow/lib/extract.tcl
 
 # Rewrites $@ only when the hash of its prerequisites differs from the one that it holds.
 define stamp

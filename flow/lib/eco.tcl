@@ -1,13 +1,13 @@
 # Timing ECO on the routed database: repair at extracted parasitics, then an incremental route of what changed
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+source flow/lib/extract.tcl
 dict set stage_files eco 5_2_eco.odb
 open_stage route
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_parasitic_annotation
+extract_corners $build/5_2_eco_before.spef
 report_stage eco_before
 
 # The hold repair leaves endpoints whose net also feeds a setup-critical load, such as a port that both a hop register
@@ -32,7 +32,7 @@ proc split_hold_loads {margin} {
 # The routed estimates that the route stage repaired to differ from extraction by some ps, most of all on hold at
 # the ports and behind clock gates, so the database is repaired again to the same margins.
 set setup_margin 5
-set hold_margin 10
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
 set hold_split_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -106,5 +106,5 @@ check_supplies
 
 save_stage eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $build/5_2_eco.spef
 report_stage eco

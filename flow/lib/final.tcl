@@ -1,6 +1,7 @@
 # Final stage: extracted parasitics, timing at both corners, and the hand-off files
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+source flow/lib/extract.tcl
 # The routed database after its timing ECO
 set stage_files [dict replace $stage_files route 5_2_eco.odb]
 open_stage route
@@ -10,9 +11,8 @@ write_verilog $build/6_final.v
 write_def $build/6_final.def
 save_stage final
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners $build/6_final.spef
 check_constraints
 report_stage final
 report_clock_skew
-write_spef $build/6_final.spef
 write_sdc -no_timestamp $build/6_final.sdc

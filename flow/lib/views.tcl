@@ -18,8 +18,14 @@ set ::clock_tree_built [expr {$stage in {cts route final}}]
 source constraints/$design.tcl
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# write_timing_model reads no parasitics that extract_parasitics only keeps for the resizer: written without the
+# SPEF read back, the models had the bare pins' load, 45 ps too little insertion delay and hold constraints 48 ps
+# short at FF against flat timing.
 if {$stage in {route final}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/views/${design}_$corner.spef
+    read_spef $build/views/${design}_$corner.spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }
