@@ -173,8 +173,47 @@ every corner, and the early clock buys that hold without hundreds of delay
 cells, while their writes have over 700 ps of setup slack to spare. The offset
 shrinks with buffer delay at the fast corner, so it is sized and checked there.
 
-The top's tree drives the four slice clock pins, the top's flops and the index
-macros, balanced against the insertion delay in the slice's timing model.
+The top's tree drives the top's flops. Its two clock gates are cloned, one for
+each group of at most 32 registers within 24 um, and placed among their
+registers, and each clone hangs on the tree net that brings its registers
+closest to the tree's mean arrival at both corners. A balancing chain of
+lightly loaded buffers in front of a gate tracks the tree at one corner only,
+so the tree has none. A register on a port path stays on a leaf net of the tree
+and gets no buffer of its own.
+
+Each slice's clock pin has a buffer in the channel beside it. It hangs where
+the slice's registers, which follow the pin by the insertion delay of the
+slice's timing model (303.6 ps at SS, 185.7 ps at FF, from the routed slice),
+meet the mean arrival of the top's registers at both corners. A slice that no
+tree net near it serves early enough is fed from beside the tree's root on a
+repeated net of its own, the register tree then gets delay cells in front of it
+until the latest such slice is on time, and each fed slice gets delay cells of
+its own. The index macros hang early, as the slice's buffer macros do.
+
+The boundary skew is the mean arrival of a slice's registers less that of the
+top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - SS, clock stage
+     - FF, clock stage
+   * - 0
+     - +16.0 ps
+     - +4.4 ps
+   * - 1
+     - +0.1 ps
+     - -12.7 ps
+   * - 2
+     - +4.2 ps
+     - +7.2 ps
+   * - 3
+     - -25.4 ps
+     - +10.1 ps
+
+The clock stage's figures are the flow's, on placement parasitics and the
+slice's model.
 
 Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
 link output stage, the header and mask registers and the ring nodes. Every gate

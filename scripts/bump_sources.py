@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes the [power] feed points of the top's sign-off configurations from its bump map.
 
-Each 16 um bump pad sits on the M9 straps of its own net (2 um straps, VDD and VSS 2.7 um apart on a 5.4 um
-pitch) and is fed at three straps by three points along them. The pads form a 32 um checkerboard south of the
-slices, and two rows over each slice, centred on it, with the slice's centre column taking one pad of each net.
+Each 16 um bump pad sits on the M9 straps of its own net (1.7 um straps, VDD and VSS 2.7 um apart on a 5.4 um
+pitch) and is fed at three straps by points on their centre lines 2 um apart over its length. The pads form a 32 um checkerboard south
+of the slices, and two rows over each slice, centred on it, with the slice's centre column taking one pad of each
+net.
 
     python3 scripts/bump_sources.py signoff/scout_unit.toml signoff/scout_unit_eco.toml
 """
@@ -11,13 +12,14 @@ import re
 import sys
 
 CORE_WEST = 1.08
-M9_OFFSET, M9_WIDTH, M9_PITCH = 1.0, 2.0, 5.4
-PAD_PITCH, PAD_REACH = 32.0, 6.0
+M9_OFFSET, M9_PITCH = 1.15, 5.4
+PAD_PITCH, PAD_SIZE, POINT_STEP = 32.0, 16.0, 2.0
 SLICE_ORIGINS = [9.024 + 181.872 * k for k in range(4)]
 SLICE_Y, SLICE_WIDTH, SLICE_HEIGHT = 189.312, 170.0, 69.0
 DIE_WIDTH = 734.0
 
-VDD_FIRST = CORE_WEST + M9_OFFSET + M9_WIDTH / 2
+# pdngen's offset is the first strap's centre.
+VDD_FIRST = CORE_WEST + M9_OFFSET
 FIRST_STRAP = {'VDD': VDD_FIRST, 'VSS': VDD_FIRST + M9_PITCH / 2}
 
 
@@ -43,7 +45,8 @@ def points():
         for dx in (-M9_PITCH, 0.0, M9_PITCH):
             if not 2.0 < strap + dx < DIE_WIDTH - 2.0:
                 continue
-            for dy in (-PAD_REACH, 0.0, PAD_REACH):
+            for step in range(int(PAD_SIZE / POINT_STEP)):
+                dy = (step + 0.5) * POINT_STEP - PAD_SIZE / 2
                 found[net].append((round(strap + dx, 3), round(y + dy, 3)))
     return found
 

@@ -1,6 +1,7 @@
 # Clock tree stage: the block's tree, constraints against it, then setup and hold repair
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+if {![info exists setup_repair_options]} { set setup_repair_options {} }
 source flow/lib/clock.tcl
 open_stage place
 estimate_parasitics -placement
@@ -16,7 +17,7 @@ report_clock_leads $early_clock_pins $clock_leads
 # Slew and load first, since the tree moves arrivals and the placement's buffering was sized for ideal clocks; the
 # setup repair may take buffers out of long nets, so their slew is repaired again after it.
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose {*}$setup_repair_options
 repair_design
 repair_timing -hold -hold_margin 10 -verbose
 # The builder may put a buffer inside a macro's outline; its nearest free site can be a macro's height away.

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: repair at extracted parasitics, then an incremental route of what changed
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+if {![info exists setup_repair_options]} { set setup_repair_options {} }
 source flow/lib/extract.tcl
 dict set stage_files eco 5_2_eco.odb
 open_stage route
@@ -57,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
 }
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -verbose
 split_hold_loads $hold_margin
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -46,14 +46,23 @@ set place_density 0.60
 # Clock tree, with its wires estimated on M5, whose resistance is a third of the platform's clock figure
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# The index macros' clock pins hang on the tree this far (ps, fast corner) ahead of their registers; the slices'
-# lead is their insertion delay.
+# The index macros' clock pins hang on the tree this far (ps, fast corner) ahead of their registers; the slices
+# hang so that their registers meet the tree's mean arrival.
 set early_clock_pins {fakeram7_2048x39 clk scout_slice core_clk}
 set clock_leads {fakeram7_2048x39 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
+# Setup repair keeps the broadcast repeaters of the clock stage; its buffer removal had left a 292 um segment at
+# 446 ps of slew.
+set setup_repair_options -skip_buffer_removal
+
 # Routing
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
+
+# Timing ECO
+# The slice's timing model carries no on-chip variation on its inner arcs, which flat timing puts at 11 ps of hold
+# on a path into a slice at FF, so the top repairs hold to 15 ps.
+set eco_hold_margin 15
