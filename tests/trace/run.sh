@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Port trace comparison of the sustained workload, original RTL against current
+# Port trace comparison of the sustained and the credit shortage workloads, original RTL against current
 # usage: tests/trace/run.sh [RTL_FOLDER]   (default: the work tree's rtl/)
 set -euo pipefail
 
@@ -34,7 +34,9 @@ cp "$current_rtl"/*.sv "$build/current/rtl/" || fail "no SystemVerilog in $curre
 mkdir -p "$build/current/tb"
 cp -r "$root/tb/macros" "$build/current/tb/" || fail "tb/macros is missing"
 
-# Build and run one revision
+workloads=(sustained shortage)
+
+# Build one revision and run every workload on it
 run_revision() {
   local name=$1
   local tree=$build/$name
@@ -57,15 +59,22 @@ run_revision() {
     --Mdir "$tree/obj" -o trace_sim \
     "${sources[@]}" "$root/tests/fourstate/ICGx1_ASAP7_75t_R.v" "$here/scout_trace_tb.sv" \
     >"$tree/build.log" 2>&1 || fail "$name: verilator build failed, see $tree/build.log"
-  local status=0
-  timeout 1200 "$tree/obj/trace_sim" +trace="$tree/ports.trace" >"$tree/sim.log" 2>&1 || status=$?
-  [ $status -eq 0 ] || fail "$name: simulation ended with status $status, see $tree/sim.log"
-  grep -qx 'TRACE DONE' "$tree/sim.log" || fail "$name: simulation did not finish, see $tree/sim.log"
-  grep -q 'TRACE FAIL' "$tree/sim.log" && fail "$name: $(grep 'TRACE FAIL' "$tree/sim.log" | head -n 1)"
-  if grep -E '^link[0-3] beats 0$|^index beats 0$' "$tree/sim.log"; then
-    fail "$name: a link sent nothing, so the workload did not run"
-  fi
-  echo "$name: $(grep -E '^crossings' "$tree/sim.log")"
+  local workload
+  local log
+  local status
+  for workload in "${workloads[@]}"; do
+    log=$tree/$workload.log
+    status=0
+    timeout 1200 "$tree/obj/trace_sim" +workload=$workload +trace="$tree/$workload.trace" >"$log" 2>&1 || status=$?
+    grep -q 'TRACE FAIL' "$log" && fail "$name $workload: $(grep 'TRACE FAIL' "$log" | head -n 1)"
+    [ $status -eq 0 ] || fail "$name $workload: simulation ended with status $status, see $log"
+    grep -qx 'TRACE DONE' "$log" || fail "$name $workload: simulation did not finish, see $log"
+    if grep -E '^link[0-3] beats 0$|^index beats 0$' "$log"; then
+      fail "$name $workload: a link sent nothing, so the workload did not run"
+    fi
+    echo "$name $workload: $(grep -E '^crossings' "$log")"
+  done
+  echo "$name shortage: $(grep -E '^index markers' "$tree/shortage.log")"
 }
 
 echo "original RTL: $original"
@@ -73,30 +82,41 @@ echo "current RTL: $current_rtl"
 run_revision original
 run_revision current
 
-# Cycle-by-cycle comparison
-lines=$(wc -l <"$build/original/ports.trace")
-[ "$lines" -gt 1000 ] || fail "the original trace has only $lines lines"
-if cmp -s "$build/original/ports.trace" "$build/current/ports.trace"; then
-  echo "traces equal over $((lines - 1)) core cycles"
-  echo "trace comparison passed in $((SECONDS - start)) s"
-  exit 0
-fi
-awk '
-  FNR == 1 { if (NR == 1) for (i = 1; i <= NF; i++) port[i - 1] = $i; next }
-  NR == FNR { original[FNR] = $0; last = FNR; next }
-  {
-    if (!(FNR in original)) { print "the current trace runs on past cycle " last - 1; exit }
-    if ($0 == original[FNR]) next
-    split(original[FNR], before, " ")
-    for (i = 1; i <= NF; i++)
-      if ($i != before[i]) {
-        print "first difference in core cycle " $1 " on " port[i] ": original " before[i] ", current " $i
-        exit
-      }
-  }
-  END { }
-' "$build/original/ports.trace" "$build/current/ports.trace"
-if [ "$(wc -l <"$build/current/ports.trace")" -lt "$lines" ]; then
-  echo "the current trace ends after $(($(wc -l <"$build/current/ports.trace") - 1)) cycles"
-fi
-fail "port traces differ"
+# Cycle-by-cycle comparison of one workload
+compare_traces() {
+  local workload=$1
+  local original_trace=$build/original/$workload.trace
+  local current_trace=$build/current/$workload.trace
+  local lines
+  lines=$(wc -l <"$original_trace")
+  [ "$lines" -gt 1000 ] || fail "$workload: the original trace has only $lines lines"
+  if cmp -s "$original_trace" "$current_trace"; then
+    echo "$workload: traces equal over $((lines - 1)) core cycles"
+    return 0
+  fi
+  awk -v workload="$workload" '
+    FNR == 1 { if (NR == 1) for (i = 1; i <= NF; i++) port[i - 1] = $i; next }
+    NR == FNR { original[FNR] = $0; last = FNR; next }
+    {
+      if (!(FNR in original)) { print workload ": the current trace runs on past cycle " last - 1; exit }
+      if ($0 == original[FNR]) next
+      split(original[FNR], before, " ")
+      for (i = 1; i <= NF; i++)
+        if ($i != before[i]) {
+          print workload ": first difference in core cycle " $1 " on " port[i] ": original " before[i] ", current " $i
+          exit
+        }
+    }
+  ' "$original_trace" "$current_trace"
+  if [ "$(wc -l <"$current_trace")" -lt "$lines" ]; then
+    echo "$workload: the current trace ends after $(($(wc -l <"$current_trace") - 1)) cycles"
+  fi
+  return 1
+}
+
+differing=""
+for workload in "${workloads[@]}"; do
+  compare_traces "$workload" || differing="$differing $workload"
+done
+[ -z "$differing" ] || fail "port traces differ:$differing"
+echo "trace comparison passed in $((SECONDS - start)) s"

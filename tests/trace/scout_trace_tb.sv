@@ -1,4 +1,4 @@
-// Port trace of scout_unit under the sustained workload
+// Port trace of scout_unit under the sustained or the credit shortage workload
 `timescale 1ps / 100fs
 
 module scout_trace_tb;
@@ -9,6 +9,9 @@ module scout_trace_tb;
   localparam int CREDITS = 16;
   localparam int RETURN_CYCLES = 4;
   localparam int DRAIN_CYCLES = 3000;
+  localparam int ORBIT_CROSSINGS = 3564;
+  localparam int RECEIVERS = SLICES + 1;
+  localparam int INDEX_PORT = SLICES;
 
   logic core_clk;
   logic ring_clk;
@@ -106,12 +109,89 @@ module scout_trace_tb;
     forever #(RING_HALF_PS) ring_clk = ~ring_clk;
   end
 
-  // Trace of every port before each core edge
+  // Cycle and beat counts
   int trace_file;
   int core_cycle;
   int link_beats [SLICES];
   int idx_beats;
 
+  // Credit receivers
+  // Each beat's credit goes back return_latency cycles after the beat, at most
+  // one per return_spacing cycles and none while the port is held. The
+  // workload changes these settings with nonblocking writes on a falling
+  // edge, so the returns of that edge never depend on process order.
+  localparam int OWED_DEPTH = 256;
+
+  int arrival [RECEIVERS][OWED_DEPTH];
+  int owed_head [RECEIVERS];
+  int owed_tail [RECEIVERS];
+  int return_latency [RECEIVERS];
+  int return_spacing [RECEIVERS];
+  bit return_held [RECEIVERS];
+  int last_return [RECEIVERS];
+
+  always @(negedge core_clk) begin
+    bit give;
+    for (int port = 0; port < RECEIVERS; port++) begin
+      give = !return_held[port]
+          && owed_head[port] != owed_tail[port]
+          && core_cycle >= arrival[port][owed_head[port] % OWED_DEPTH] + return_latency[port] - 1
+          && core_cycle >= last_return[port] + return_spacing[port];
+      if (give) begin
+        owed_head[port]++;
+        last_return[port] = core_cycle;
+      end
+      if (port == INDEX_PORT)
+        idx_credit <= give;
+      else
+        link_credit[port] <= give;
+    end
+  end
+
+  // Index receiver
+  // It follows the stream just far enough to prove that every gap beat
+  // resumes in the orbit of the last marker, at the bx after the last entry
+  // plus the skipped count. A gap that resumes in a later orbit is where
+  // the index reader changed on purpose after the original RTL, so the
+  // shortage workload must never make one.
+  localparam logic [7:0] MARKER_TYPE = {3'd1, 5'd31};
+  localparam logic [7:0] GAP_TYPE = {3'd2, 5'd31};
+
+  bit index_marker_second;
+  int index_next_bx;
+  int index_markers;
+  int index_entries;
+  int index_gaps;
+  int index_skipped;
+  int index_later_orbit;
+  int index_first_later;
+
+  task automatic receive_index();
+    int resume;
+    int skipped;
+    if (index_marker_second) begin
+      index_marker_second = 1'b0;
+      index_next_bx = 0;
+      index_markers++;
+    end else if (idx_data[7:0] == MARKER_TYPE) begin
+      index_marker_second = 1'b1;
+    end else if (idx_data[7:0] == GAP_TYPE) begin
+      resume = int'(idx_data[19:8]);
+      skipped = int'(idx_data[31:20]);
+      index_gaps++;
+      index_skipped += skipped;
+      if (skipped == 4095 || resume != index_next_bx + skipped) begin
+        if (index_later_orbit == 0) index_first_later = core_cycle;
+        index_later_orbit++;
+      end
+      index_next_bx = resume;
+    end else begin
+      index_entries++;
+      index_next_bx++;
+    end
+  endtask
+
+  // Trace of every port before each core edge
   always @(posedge core_clk) begin
     core_cycle++;
     $fwrite(trace_file, "%0d %b %b %b %b %b %b %b %b %b %b %b %h %h %h %h %b %b",
@@ -128,23 +208,17 @@ module scout_trace_tb;
             ring_rsp_valid, ring_rsp_error, ring_rsp_rdata,
             scan_en, scan_in, scan_out);
     for (int k = 0; k < SLICES; k++)
-      if (link_valid[k]) link_beats[k]++;
-    if (idx_valid) idx_beats++;
-  end
-
-  // Credit receivers with a short round trip
-  logic [RETURN_CYCLES-1:0] link_returns [SLICES];
-  logic [RETURN_CYCLES-1:0] idx_returns;
-
-  always @(posedge core_clk) begin
-    for (int k = 0; k < SLICES; k++)
-      link_returns[k] <= {link_returns[k][RETURN_CYCLES-2:0], link_valid[k]};
-    idx_returns <= {idx_returns[RETURN_CYCLES-2:0], idx_valid};
-  end
-
-  always @(negedge core_clk) begin
-    for (int k = 0; k < SLICES; k++) link_credit[k] <= link_returns[k][RETURN_CYCLES-1];
-    idx_credit <= idx_returns[RETURN_CYCLES-1];
+      if (link_valid[k]) begin
+        link_beats[k]++;
+        arrival[k][owed_tail[k] % OWED_DEPTH] = core_cycle;
+        owed_tail[k]++;
+      end
+    if (idx_valid) begin
+      idx_beats++;
+      arrival[INDEX_PORT][owed_tail[INDEX_PORT] % OWED_DEPTH] = core_cycle;
+      owed_tail[INDEX_PORT]++;
+      receive_index();
+    end
   end
 
   // Host port
@@ -175,10 +249,14 @@ module scout_trace_tb;
   endtask
 
   // Workload
-  // Every slice gets a 24-beat record every crossing. The object counts
-  // repeat 45, 45, 45, 41 (a mean of 44), shifted by one crossing from slice
-  // to slice, at random slots. Every seventh object has a zero pT, which the
-  // base rule ignores.
+  // Every slice gets a 24-beat record every crossing. In the sustained
+  // workload the object counts repeat 45, 45, 45, 41 (a mean of 44), shifted
+  // by one crossing from slice to slice, at random slots. Every seventh object
+  // has a zero pT, which the base rule ignores.
+  string workload;
+  bit shortage;
+  int crossings;
+  int crossing_now;
   logic [31:0] random_state [SLICES];
   int objects_made [SLICES];
 
@@ -192,6 +270,20 @@ module scout_trace_tb;
 
   function automatic int occupancy(int crossing_number);
     return (crossing_number % 4 == 3) ? 41 : 45;
+  endfunction
+
+  // The shortage workload averages about 20 objects, with eight full
+  // crossings every 400 and with slices 0 and 2 empty over each orbit
+  // boundary, so that a run word is open when the orbit ends.
+  function automatic int shortage_occupancy(int crossing_number, int k);
+    int bx;
+    logic [31:0] mixed;
+    bx = crossing_number % ORBIT_CROSSINGS;
+    if (k % 2 == 0 && (bx >= ORBIT_CROSSINGS - 6 || bx < 4)) return 0;
+    if (crossing_number % 400 >= 100 && crossing_number % 400 < 108) return 96;
+    mixed = next_random(32'(crossing_number) * 32'h9e37_79b9 + 32'(k) + 32'd1);
+    if (mixed[2:0] == 3'd0) return 0;
+    return int'(mixed[15:8]) % 41;
   endfunction
 
   logic [63:0] record_slots [SLICES][96];
@@ -226,12 +318,74 @@ module scout_trace_tb;
     end
   endtask
 
+  // Credit shortage
+  // The slice links get 16, 6, 24 and 12 credits, returned 4, 8, 24 and 6
+  // cycles after each beat, so links 1 and 2 idle with words waiting even
+  // when nothing is held. The index link gets 3 credits. A window holds one
+  // port's credits from crossing first to crossing last - 1 (spacing 0) or
+  // returns them one per spacing cycles, and held credits then come back one
+  // per cycle.
+  //
+  // The index link is held from crossing 300 into orbit 1. Its three credits
+  // take the reader to bx 302, so the writer overwrites bx 302 onwards in
+  // orbit 1 and steps the reader on. The reader catches up long before the
+  // writer starts orbit 2, so it is never lapped.
+  localparam int WINDOWS = 13;
+  localparam int SHORTAGE_CROSSINGS = 2 * ORBIT_CROSSINGS + 300;
+  localparam int SAMPLE_LEAD = 10;
+
+  int shortage_credits [RECEIVERS] = '{16, 6, 24, 12, 3};
+  int shortage_latency [RECEIVERS] = '{4, 8, 24, 6, 4};
+
+  typedef struct {
+    int port;
+    int first;
+    int last;
+    int spacing;
+  } window_t;
+
+  // In order of their last crossing, the order in which the fill samples below take them
+  window_t windows [WINDOWS] = '{
+    '{INDEX_PORT, 40, 48, 0},
+    '{0, 200, 230, 0},
+    '{1, 1200, 1215, 0},
+    '{3, 2000, 2060, 0},
+    '{0, ORBIT_CROSSINGS - 8, ORBIT_CROSSINGS + 12, 0},
+    '{2, ORBIT_CROSSINGS - 4, ORBIT_CROSSINGS + 20, 0},
+    '{INDEX_PORT, 300, ORBIT_CROSSINGS + 330, 0},
+    '{INDEX_PORT, ORBIT_CROSSINGS + 330, ORBIT_CROSSINGS + 400, 40},
+    '{0, 5000, 5100, 8},
+    '{3, 6000, 6010, 2},
+    '{1, 2 * ORBIT_CROSSINGS - 5, 2 * ORBIT_CROSSINGS + 5, 3},
+    '{2, 2 * ORBIT_CROSSINGS - 10, 2 * ORBIT_CROSSINGS + 6, 0},
+    '{INDEX_PORT, 2 * ORBIT_CROSSINGS - 12, 2 * ORBIT_CROSSINGS + 30, 60}
+  };
+
+  task automatic schedule_returns(input int number);
+    bit held [RECEIVERS];
+    int spacing [RECEIVERS];
+    for (int port = 0; port < RECEIVERS; port++) begin
+      held[port] = 1'b0;
+      spacing[port] = 1;
+    end
+    for (int w = 0; w < WINDOWS; w++)
+      if (number >= windows[w].first && number < windows[w].last) begin
+        held[windows[w].port] = windows[w].spacing == 0;
+        spacing[windows[w].port] = windows[w].spacing == 0 ? 1 : windows[w].spacing;
+      end
+    for (int port = 0; port < RECEIVERS; port++) begin
+      return_held[port] <= held[port];
+      return_spacing[port] <= spacing[port];
+    end
+  endtask
+
   task automatic crossing(input int number, input int spacing);
-    for (int k = 0; k < SLICES; k++) make_record(k, occupancy(number + k));
+    for (int k = 0; k < SLICES; k++) make_record(k, shortage ? shortage_occupancy(number, k) : occupancy(number + k));
     for (int cycle = 0; cycle < spacing; cycle++) begin
       @(negedge core_clk);
+      if (cycle == 0 && shortage) schedule_returns(number);
       trig_bx_start <= cycle == 0;
-      trig_orbit_start <= cycle == 0 && number == 0;
+      trig_orbit_start <= cycle == 0 && number % ORBIT_CROSSINGS == 0;
       for (int k = 0; k < SLICES; k++) begin
         trig_valid[k] <= cycle < 24;
         trig_last[k] <= cycle == 23;
@@ -241,13 +395,38 @@ module scout_trace_tb;
     end
   endtask
 
-  int crossings;
   string trace_path;
   logic [31:0] read_value;
 
+  // Buffer fill while a slice link is held
+  // A fill above zero near the end of a hold shows that the link idled with
+  // words waiting.
+  int fill_samples;
+  int empty_samples;
+
+  initial begin
+    logic [31:0] fill;
+    int sample;
+    wait (shortage);
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (windows[w].port == INDEX_PORT || windows[w].spacing != 0) continue;
+      sample = windows[w].last - SAMPLE_LEAD;
+      wait (crossing_now >= sample);
+      ring_access(1'b0, {3'(windows[w].port + 1), 5'h03}, 32'd0, fill);
+      $display("slice %0d buffer fill %0d words at crossing %0d, credits held since crossing %0d",
+               windows[w].port, fill, crossing_now, windows[w].first);
+      if (crossing_now >= windows[w].last)
+        $fatal(1, "TRACE FAIL: the fill of slice %0d was read after its hold", windows[w].port);
+      fill_samples++;
+      if (fill == 0) empty_samples++;
+    end
+  end
+
   initial begin
     if (!$value$plusargs("trace=%s", trace_path)) $fatal(1, "TRACE FAIL: no +trace= file");
-    if (!$value$plusargs("crossings=%d", crossings)) crossings = 3000;
+    if (!$value$plusargs("workload=%s", workload)) workload = "sustained";
+    if (workload != "sustained" && workload != "shortage") $fatal(1, "TRACE FAIL: no workload %s", workload);
+    if (!$value$plusargs("crossings=%d", crossings)) crossings = workload == "shortage" ? SHORTAGE_CROSSINGS : 3000;
     trace_file = $fopen(trace_path, "w");
     if (trace_file == 0) $fatal(1, "TRACE FAIL: can't write %s", trace_path);
     $fwrite(trace_file, "# cycle core_rst_n ring_rst_n ring_clk");
@@ -269,14 +448,20 @@ module scout_trace_tb;
     trig_orbit_start = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
       trig_data[k] = '0;
-      link_returns[k] = '0;
       link_beats[k] = 0;
       objects_made[k] = 0;
       random_state[k] = 32'h6d2b_79f5 + 32'h9e37_79b9 * k;
     end
+    for (int port = 0; port < RECEIVERS; port++) begin
+      return_latency[port] = workload == "shortage" ? shortage_latency[port] : RETURN_CYCLES;
+      return_spacing[port] = 1;
+      return_held[port] = 1'b0;
+      last_return[port] = -1;
+      owed_head[port] = 0;
+      owed_tail[port] = 0;
+    end
     link_credit = '0;
     idx_credit = 1'b0;
-    idx_returns = '0;
     ring_cmd_valid = 1'b0;
     ring_cmd_write = 1'b0;
     ring_cmd_addr = '0;
@@ -289,12 +474,16 @@ module scout_trace_tb;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
-    for (int k = 0; k < SLICES; k++) ring_access(1'b1, {3'(k + 1), 5'h02}, CREDITS, read_value);
-    ring_access(1'b1, 8'h02, CREDITS, read_value);
+    for (int k = 0; k < SLICES; k++)
+      ring_access(1'b1, {3'(k + 1), 5'h02}, workload == "shortage" ? shortage_credits[k] : CREDITS, read_value);
+    ring_access(1'b1, 8'h02, workload == "shortage" ? shortage_credits[INDEX_PORT] : CREDITS, read_value);
+    shortage = workload == "shortage";
 
     // Starts 26, 26, 26, 27, 27 cycles apart: five crossings in 132 cycles
-    for (int number = 0; number < crossings; number++)
+    for (int number = 0; number < crossings; number++) begin
+      crossing_now = number;
       crossing(number, (number % 5 < 3) ? 26 : 27);
+    end
     @(negedge core_clk);
     trig_valid <= '0;
     trig_last <= '0;
@@ -316,7 +505,19 @@ module scout_trace_tb;
 
     for (int k = 0; k < SLICES; k++) $display("link%0d beats %0d", k, link_beats[k]);
     $display("index beats %0d", idx_beats);
+    $display("index markers %0d, entries %0d, gap beats %0d, entries skipped %0d, gaps into a later orbit %0d",
+             index_markers, index_entries, index_gaps, index_skipped, index_later_orbit);
     $display("crossings %0d, core cycles %0d", crossings, core_cycle);
+
+    // Shortage reached
+    if (shortage) begin
+      if (index_later_orbit != 0)
+        $fatal(1, "TRACE FAIL: the gap beat of cycle %0d resumes in a later orbit than the last marker", index_first_later);
+      if (index_gaps == 0) $fatal(1, "TRACE FAIL: the index writer never overtook the reader");
+      if (index_markers < crossings / ORBIT_CROSSINGS + 1) $fatal(1, "TRACE FAIL: only %0d orbit markers", index_markers);
+      if (fill_samples == 0 || empty_samples != 0)
+        $fatal(1, "TRACE FAIL: %0d of %0d held links had no words waiting", empty_samples, fill_samples);
+    end
     $fclose(trace_file);
     $display("TRACE DONE");
     $finish;
