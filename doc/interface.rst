@@ -322,10 +322,12 @@ The check bits are a Hamming code with an overall parity bit. Positions 1 to 38
 hold the code word. The check bits c0 to c5 sit at positions 1, 2, 4, 8, 16 and
 32, and data bits 0 to 31 fill the other positions from 3 upwards in order.
 Check bit ci is the XOR of the data bits whose position has bit i set, and c6 is
-the XOR of all 32 data bits and c0 to c5. When the entry is read, a single-bit
-error is corrected. A double error cannot be corrected and the data bits are
-sent as read. The bench can't inject such an error, because the index memory
-has no port for it.
+the XOR of all 32 data bits and c0 to c5. The memory word holds the data bits
+in bits 31:0, c0 to c5 in bits 37:32 and c6 in bit 38. When the entry is read, a
+single-bit error is corrected. A double error cannot be corrected and the data
+bits are sent as read. No register reports either. The index memory has no port
+to inject an error, so the testbench flips stored bits in the memory's
+simulation model.
 
 Index link
 ~~~~~~~~~~

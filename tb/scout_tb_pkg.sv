@@ -81,6 +81,42 @@ package scout_tb_pkg;
     endfunction
   endclass
 
+  // Code word of an index entry
+  // Data bit d sits at code position index_position(d), check bit ci at 2**i, and
+  // c6 is the parity of all the others. The macro word holds the data in bits
+  // 31:0, c0 to c5 in bits 37:32 and c6 in bit 38.
+  function automatic int index_position(int data_bit);
+    int position;
+    int left;
+    position = 2;
+    left = data_bit + 1;
+    while (left > 0) begin
+      position++;
+      if ((position & (position - 1)) != 0) left--;
+    end
+    return position;
+  endfunction
+
+  function automatic bit [6:0] index_check_bits(bit [31:0] data);
+    bit [6:0] check;
+    check = '0;
+    for (int d = 0; d < 32; d++)
+      for (int i = 0; i < 6; i++)
+        if ((index_position(d) >> i) & 1) check[i] ^= data[d];
+    check[6] = ^{data, check[5:0]};
+    return check;
+  endfunction
+
+  // Macro word bit of a code position, with position 0 standing for c6
+  function automatic int index_word_bit(int position);
+    if (position == 0) return 38;
+    for (int i = 0; i < 6; i++)
+      if (position == (1 << i)) return 32 + i;
+    for (int d = 0; d < 32; d++)
+      if (index_position(d) == position) return d;
+    return -1;
+  endfunction
+
   // The records of one crossing in the four streams
   class crossing_plan;
     int spacing;

@@ -170,6 +170,28 @@ module scout_unit_tb;
   int saturated_resumes = 0;
   bit [7:0] planned_byte[longint];
 
+  // Stored bit errors in the index macros
+  // Case i flips code position i alone up to position 38, with position 0
+  // standing for c6, and the later cases flip the pairs below. The syndrome of
+  // each pair is the position of a data bit, which a decoder that ignored c6
+  // would then flip.
+  localparam int SINGLE_ERRORS = 39;
+  localparam int DOUBLE_ERRORS = 5;
+  localparam int ERROR_CASES = SINGLE_ERRORS + DOUBLE_ERRORS;
+  localparam int PAIR_FIRST[DOUBLE_ERRORS] = '{10, 26, 1, 0, 33};
+  localparam int PAIR_SECOND[DOUBLE_ERRORS] = '{19, 1, 2, 7, 38};
+
+  typedef struct {
+    bit [38:0] word;
+    bit [38:0] flips;
+    bit double_error;
+  } stored_error_t;
+
+  stored_error_t stored_errors[int];
+  int errors_injected = 0;
+  int errors_corrected = 0;
+  int errors_sent_as_read = 0;
+
   // Ring host state
   bit host_present = 0;
   bit host_write = 0;
@@ -362,10 +384,12 @@ module scout_unit_tb;
       reference_valid[INDEX] = 0;
     end else if (idx_valid) begin
       int crossing;
+      bit [31:0] entry;
       model.apply_stores(cycle - 1);
       crossing = model.position;
-      model.idx_beat(cycle, idx_last, idx_data);
-      receive_index_beat(idx_last, idx_data, crossing);
+      entry = stored_error_entry(crossing, idx_data);
+      model.idx_beat(cycle, idx_last, entry);
+      receive_index_beat(idx_last, entry, crossing);
       receiver[INDEX].beat(cycle);
       idx_reference = idx_data;
       reference_valid[INDEX] = 1;
@@ -377,6 +401,34 @@ module scout_unit_tb;
       idx_reference = idx_data;
       reference_valid[INDEX] = 1;
     end
+  endfunction
+
+  // The model's next index beat is the entry of crossing model.position.
+  function automatic bit entry_due();
+    if (model.marker_second || model.gap_pending || model.resume_marker) return 0;
+    if (model.bx_at(model.position) == 0 && !model.marker_sent) return 0;
+    return model.position < model.stored;
+  endfunction
+
+  // An entry with a stored bit error is checked here. A single error is
+  // corrected and a double error is sent as read, and the model and the
+  // receiver then get the entry as it was written.
+  function automatic bit [31:0] stored_error_entry(int crossing, bit [31:0] data);
+    stored_error_t e;
+    bit [31:0] want;
+    string outcome;
+    if (!stored_errors.exists(crossing) || !entry_due()) return data;
+    e = stored_errors[crossing];
+    stored_errors.delete(crossing);
+    want = e.double_error ? e.word[31:0] ^ e.flips[31:0] : e.word[31:0];
+    if (e.double_error) outcome = "a double error, sent as read";
+    else outcome = "a single error, corrected";
+    if (data != want)
+      fail($sformatf("index link cycle %0d: entry of bx %0d stored as %h with bits %h flipped is %h, expected %h (%s)",
+                     cycle, model.bx_of[crossing], e.word, e.flips, data, want, outcome));
+    else if (e.double_error) errors_sent_as_read++;
+    else errors_corrected++;
+    return e.double_error ? e.word[31:0] : data;
   endfunction
 
   // A link must not idle with a packet long committed and credits in hand.
@@ -1099,7 +1151,7 @@ module scout_unit_tb;
   // cycles, which falls between two index writes. Orbit 1 is second_orbit crossings long. Without trickle,
   // every credit comes back at once at the resume.
   task automatic index_hold(int sent, int resume, int empty_percent, int markers, int second_orbit = ORBIT_CROSSINGS,
-                            bit trickle = 1);
+                            bit trickle = 1, int errors_from = -1);
     int total;
     int orbit_number;
     int bx;
@@ -1120,6 +1172,11 @@ module scout_unit_tb;
         receiver[INDEX].budget = -1;
       end
     join_none
+    if (errors_from >= 0) begin
+      fork
+        inject_stored_errors(errors_from);
+      join_none
+    end
     orbit_number = 0;
     bx = 0;
     for (int c = 0; c < total; c++) begin
@@ -1139,6 +1196,9 @@ module scout_unit_tb;
       objects = 4 * ((bx + 3 * orbit_number) % 6) + 1;
       p.compact(0, objects);
       planned_byte[longint'(orbit_number) * ORBIT_CROSSINGS + bx] = {3'b000, 5'((objects + 3) / 4 + 1)};
+
+      // slice 1 counts of 5 to 7 where bits are flipped, so that byte 1 has ones in its count too
+      if (errors_from >= 0 && c >= errors_from && c < errors_from + ERROR_CASES) p.compact(1, 13 + bx % 12);
       push_crossing(p);
 
       bx++;
@@ -1154,12 +1214,67 @@ module scout_unit_tb;
     expect_at_least("gap beats", model.gaps_checked, trickle ? 3 : 1);
     expect_at_least("orbit markers", model.markers_checked, markers);
     expect_at_least("packets", packets_checked(), total / 2);
+    if (errors_from >= 0) begin
+      expect_at_least("stored bit errors", errors_injected, ERROR_CASES);
+      expect_at_least("single stored bit errors corrected", errors_corrected, SINGLE_ERRORS);
+      expect_at_least("double stored bit errors sent as read", errors_sent_as_read, DOUBLE_ERRORS);
+      foreach (stored_errors[crossing])
+        fail($sformatf("index link: the entry of crossing %0d with a stored bit error was not sent", crossing));
+    end
+  endtask
+
+  // Bit errors in stored entries from crossing first on, one case each, flipped
+  // in the index macro once the entry is stored and while the reader is held far
+  // behind it
+  task automatic inject_stored_errors(int first);
+    for (int i = 0; i < ERROR_CASES; i++) begin
+      int crossing;
+      int bx;
+      int taken;
+      bit [38:0] flips;
+      stored_error_t e;
+      crossing = first + i;
+      while (model.crossings() <= crossing + 1) @(negedge core_clk);
+      while (cycle < model.open_of[crossing + 1] + STORE_DELAY + 6) @(negedge core_clk);
+      model.apply_stores(cycle);
+      if (model.stored <= crossing || model.position + 8 > crossing) begin
+        fail($sformatf("cycle %0d: the entry of crossing %0d is not stored or is about to be read (next to send %0d)",
+                       cycle, crossing, model.position));
+        continue;
+      end
+
+      bx = model.bx_of[crossing];
+      flips = '0;
+      if (i < SINGLE_ERRORS) begin
+        flips[index_word_bit(i)] = 1;
+      end else begin
+        flips[index_word_bit(PAIR_FIRST[i - SINGLE_ERRORS])] = 1;
+        flips[index_word_bit(PAIR_SECOND[i - SINGLE_ERRORS])] = 1;
+      end
+      taken = fakeram7_2048x39_errors::taken;
+      fakeram7_2048x39_errors::flip($sformatf("u_index_ram%0d", bx / 2048), bx % 2048, flips);
+      @(negedge core_clk);
+      if (fakeram7_2048x39_errors::taken != taken + 1) begin
+        fail($sformatf("cycle %0d: %0d index macros took the bit flip at bx %0d", cycle,
+                       fakeram7_2048x39_errors::taken - taken, bx));
+        continue;
+      end
+
+      e.word = fakeram7_2048x39_errors::word;
+      e.flips = flips;
+      e.double_error = i >= SINGLE_ERRORS;
+      if (e.word[38:32] != index_check_bits(e.word[31:0]))
+        fail($sformatf("cycle %0d: the stored word of bx %0d is %h, whose check bits should be %h", cycle, bx, e.word,
+                       index_check_bits(e.word[31:0])));
+      stored_errors[crossing] = e;
+      errors_injected++;
+    end
   endtask
 
   // Held for 1.2 orbits, overtaken from bx 2850 of orbit 0 to the end of orbit 1, so that it resumes at bx 0
-  // with the marker of orbit 1 after the gap beat
+  // with the marker of orbit 1 after the gap beat. Entries from bx 3000 of orbit 1 get stored bit errors.
   task automatic test_index_credits();
-    index_hold(2850, 2 * ORBIT_CROSSINGS, 60, 2);
+    index_hold(2850, 2 * ORBIT_CROSSINGS, 60, 2, ORBIT_CROSSINGS, 1, ORBIT_CROSSINGS + 3000);
   endtask
 
   // Held for 2.2 orbits, overtaken 4100 times, so that the skipped count saturates, and resumed at about
@@ -1170,9 +1285,10 @@ module scout_unit_tb;
   endtask
 
   // Held from bx 3000 of orbit 0 past an orbit 1 of 2000 crossings. The writer's start of orbit 2 laps the
-  // reader, which resumes at about bx 400 of orbit 1 with all its credits back.
+  // reader, which resumes at about bx 400 of orbit 1 with all its credits back. Entries from bx 1000 of orbit 1
+  // get stored bit errors.
   task automatic test_index_resume();
-    index_hold(3000, ORBIT_CROSSINGS + 2000 + 400, 60, 3, 2000, 0);
+    index_hold(3000, ORBIT_CROSSINGS + 2000 + 400, 60, 3, 2000, 0, ORBIT_CROSSINGS + 1000);
     expect_resumes(0);
   endtask
 
