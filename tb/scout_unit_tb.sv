@@ -1388,6 +1388,21 @@ module scout_unit_tb;
     for (int c = 0; c < 4; c++) push_random(20, 30, next_spacing());
     check_counters();
 
+    // last words packed as the next record starts
+    // Each record ends at the next start or with a last beat just before it, so
+    // its header waits at the write port behind the next record's first word.
+    // Four of each kind in a row meet every entry of the writer's queue.
+    for (int c = 0; c < 9; c++) begin
+      block_of(block, 26 + c % 2);
+      put_start(block, 0, -1);
+      for (int s = 0; s < 4; s++) begin
+        put_beat(block, 0, s, 4, c == 8);
+        if (c < 4) put_beat(block, rng.range(1, 24), s, rng.range(1, 3), 0);
+        else if (c < 8) put_beat(block, block.size() - 1, s, rng.range(1, 3), 1);
+      end
+      push_block(block);
+    end
+
     // early starts: 20 and 25 cycles after an accepted start are dropped, 26 is taken
     block_of(block, 20);
     put_start(block, 0, -1);
