@@ -492,7 +492,7 @@ proc repeat_trunk {net loads x y spacing buffer} {
         set first [lindex $beyond 0 0]
         insert_buffer -net [$net getName] \
             -load_pins [lmap load $beyond { get_pins [[[lindex $load 0] getInst] getName]/A }] \
-            -buffer_cell $buffer -location [list $x $y] -buffer_name broadcast_repeater -net_name broadcast
+            -buffer_cell $buffer -location [list $x $y] -buffer_name broadcast_repeater -net_name broadcast_segment
         set repeater [[$first getNet] getFirstDriverInst]
         set net [$first getNet]
         set loads $beyond
@@ -513,7 +513,7 @@ foreach broadcast $broadcast_nets {
         insert_buffer -net [$net getName] \
             -load_pins [lmap load $loads { get_pins [[[lindex $load 0] getInst] getName]/A }] \
             -buffer_cell $slice_input_buffer -location [list $x $trunk_y] -buffer_name broadcast_riser \
-            -net_name broadcast_riser
+            -net_name broadcast_rise
         set riser [[$first getNet] getFirstDriverInst]
         set net [$first getNet]
         incr broadcast_repeaters
