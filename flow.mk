@@ -19,6 +19,7 @@ STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
 STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl
+STAGE_SCRIPTS_swap := $(FLOW_LIB) flow/lib/swap.tcl
 STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl flow/lib/extract.tcl
 
 # Rewrites $@ only when the hash of its prerequisites differs from the one that it holds.
@@ -92,11 +93,17 @@ build/$(1)/5_2_eco.inputs: build/$(1)/5_route.odb $(STAGE_SCRIPTS_eco) flow/$(1)
 build/$(1)/5_2_eco.odb: build/$(1)/5_2_eco.inputs
 	$$(call run_openroad,$(1),flow/lib/eco.tcl,5_2_eco)
 
-build/$(1)/6_final.inputs: build/$(1)/5_2_eco.odb $(STAGE_SCRIPTS_final) flow/$(1)/setup.tcl \
+build/$(1)/5_3_swap.inputs: build/$(1)/5_2_eco.odb $(STAGE_SCRIPTS_swap) flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/5_3_swap.odb: build/$(1)/5_3_swap.inputs
+	$$(call run_openroad,$(1),flow/lib/swap.tcl,5_3_swap)
+
+build/$(1)/6_final.inputs: build/$(1)/5_3_swap.odb $(STAGE_SCRIPTS_final) flow/$(1)/setup.tcl \
 		$(wildcard constraints/$(1).*) FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/6_final.inputs
-	$$(call run_openroad,$(1),flow/lib/final.tcl,6_final)
+	$$(call run_openroad,$(1),flow/lib/final.tcl,6_final,5_3_swap.odb)
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb $(foreach block,$(2),build/$(block)/6_final.gds)
 	@echo "flow: $(1) gds"
@@ -132,6 +139,33 @@ $(SLICE_VIEWS) &: build/scout_slice/views.inputs
 	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=$(SLICE_VIEW_STAGE))
 	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=$(SLICE_VIEW_STAGE))
 slice-views: $(SLICE_VIEWS)
+
+# Views of the unit for the chip, likewise from its final database, on the slices' own models
+UNIT_VIEWS := $(foreach view,scout_unit.lef scout_unit_slow.lib scout_unit_typical.lib scout_unit_fast.lib,\
+	build/scout_unit/views/$(view))
+build/scout_unit/views.inputs: build/scout_unit/6_final.odb $(SLICE_VIEWS) $(FLOW_LIB) flow/lib/views.tcl \
+		flow/scout_unit/setup.tcl constraints/scout_unit.tcl FORCE
+	$(stamp)
+$(UNIT_VIEWS) &: build/scout_unit/views.inputs
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final)
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final)
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final)
+unit-views: $(UNIT_VIEWS)
+
+# Hand-off constraints of each mode and the netlist of a block, from its final database and the extraction that its
+# views wrote
+# block_modes BLOCK,VIEWS
+define block_modes
+build/$(1)/modes.inputs: $(2) $(FLOW_LIB) flow/lib/modes.tcl flow/$(1)/setup.tcl \
+		$(wildcard constraints/$(1).*) FORCE
+	$$(stamp)
+build/$(1)/views/$(1)_func.sdc build/$(1)/views/$(1)_shift.sdc build/$(1)/views/$(1).v &: build/$(1)/modes.inputs
+	$$(call run_openroad,$(1),flow/lib/modes.tcl,modes_func,func)
+	$$(call run_openroad,$(1),flow/lib/modes.tcl,modes_shift,shift)
+endef
+
+$(eval $(call block_modes,scout_slice,$(SLICE_VIEWS)))
+$(eval $(call block_modes,scout_unit,$(UNIT_VIEWS)))
 
 # Targets by block and stage
 synth-slice: build/scout_slice/1_synth.v
@@ -231,3 +265,25 @@ $(ECO_UNIT)/6_final.gds: $(ECO_UNIT)/6_final.odb $(ECO_SLICE)/6_final.gds
 
 eco-unit: $(ECO_UNIT)/6_final.gds
 .PHONY: eco-unit
+
+# Views of the ECO revision's unit, on the revised slice's models
+THREADS_scout_unit_eco := $(THREADS_scout_unit)
+ECO_UNIT_VIEWS := $(foreach view,scout_unit_eco.lef scout_unit_eco_slow.lib scout_unit_eco_typical.lib \
+	scout_unit_eco_fast.lib,$(ECO_UNIT)/views/$(view))
+$(ECO_UNIT)/views.inputs: $(ECO_UNIT)/6_final.odb $(ECO_SLICE_VIEWS) $(FLOW_LIB) flow/lib/views.tcl \
+		flow/scout_unit/setup.tcl flow/scout_unit_eco/setup.tcl constraints/scout_unit.tcl \
+		constraints/scout_unit_eco.tcl FORCE
+	$(stamp)
+$(ECO_UNIT_VIEWS) &: $(ECO_UNIT)/views.inputs
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final)
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final)
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final)
+
+$(eval $(call block_modes,scout_slice_eco,$(ECO_SLICE_VIEWS)))
+$(eval $(call block_modes,scout_unit_eco,$(ECO_UNIT_VIEWS)))
+
+# The files that each block hands off
+handoff_files = build/$(1)/6_final.gds $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
+	$(1)_func.sdc $(1)_shift.sdc,build/$(1)/views/$(view))
+
+.PHONY: unit-views

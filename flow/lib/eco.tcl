@@ -42,6 +42,7 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setu
 # Extraction drops the router's patches from the database, so a database that needs no repair is taken over as
 # it was routed, and a repaired one is saved before it is extracted again.
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    file copy -force $build/5_2_eco_before.spef $build/5_2_eco.spef
     file copy -force $build/[dict get $stage_files route] $build/[dict get $stage_files eco].part
     file rename -force $build/[dict get $stage_files eco].part $build/[dict get $stage_files eco]
     exit

@@ -2,8 +2,8 @@
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
 source flow/lib/extract.tcl
-# The routed database after its timing ECO
-set stage_files [dict replace $stage_files route 5_2_eco.odb]
+# The routed database after its timing ECO, or the stage named in STEP
+set stage_files [dict replace $stage_files route [expr {$::env(STEP) eq "" ? "5_2_eco.odb" : $::env(STEP)}]]
 open_stage route
 
 # The hand-off files first, since extraction drops the router's patches from the database.
