@@ -11,7 +11,8 @@ help:
 	@echo "make mutants       mutation run of the testbench"
 	@echo "make place         both levels through placement"
 	@echo "make signoff       every level from a clean build to GDS, then the sign-off runs"
-	@echo "make views         hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC"
+	@echo "make views         hand-off views of both revisions: GDS, LEF, Liberty, netlists, SPEF, SDC"
+	@echo "make model-check   the unit's timing model against the unit's own port timing"
 
 include flow.mk
 include eco/eco.mk
@@ -77,18 +78,18 @@ own-checks:
 	bash tests/trace/run.sh || failed="$$failed trace-compare"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Hand-off views of both levels
+# Hand-off views of both levels, each revision in its own folder with a manifest
 HANDOFF := build/handoff
-views: final-slice slice-views final-unit
-	@mkdir -p $(HANDOFF)
-	cp build/scout_slice/6_final.gds $(HANDOFF)/scout_slice.gds
-	cp build/scout_unit/6_final.gds $(HANDOFF)/scout_unit.gds
-	cp build/scout_slice/views/scout_slice.lef build/scout_slice/views/scout_slice_*.lib $(HANDOFF)/
-	cp build/scout_slice/6_final.v $(HANDOFF)/scout_slice.v
-	cp build/scout_unit/6_final.v $(HANDOFF)/scout_unit.v
-	cp build/scout_slice/6_final.spef $(HANDOFF)/scout_slice.spef
-	cp build/scout_unit/6_final.spef $(HANDOFF)/scout_unit.spef
-	cp build/scout_slice/6_final.sdc $(HANDOFF)/scout_slice.sdc
-	cp build/scout_unit/6_final.sdc $(HANDOFF)/scout_unit.sdc
+views: $(foreach block,scout_slice scout_unit scout_slice_eco scout_unit_eco,$(call handoff_files,$(block)))
+	python3 scripts/handoff.py base $(HANDOFF)/base build/scout_slice build/scout_unit
+	python3 scripts/handoff.py eco $(HANDOFF)/eco build/scout_slice_eco build/scout_unit_eco
 
-.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks views
+# The unit's Liberty model against the unit's own port timing, in each revision
+model-check: views
+	@failed=""; \
+	bash scripts/unit_model_check.sh $(HANDOFF)/base build/model_check/base || failed="$$failed base"; \
+	bash scripts/unit_model_check.sh $(HANDOFF)/eco build/model_check/eco || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi
+
+.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks views \
+	model-check

@@ -9,6 +9,7 @@ set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [cell_libs $kit_corner $flavours] { read_liberty $lib }
 foreach macro $macros { read_liberty [macro_lib $macro] }
+foreach block $black_boxes { read_liberty build/$block/views/${block}_$corner.lib }
 read_db $build/[dict get $stage_files $stage]
 
 # The functional constraints without drivers: a driving cell on the clock port would enter every arc of the model.
@@ -32,12 +33,14 @@ if {$stage in {route final}} {
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib.part
 file rename -force $build/views/${design}_$corner.lib.part $build/views/${design}_$corner.lib
 
-# The abstract once, from the slow session. The band kept for the top loses its blockage first, so that the
+# The abstract once, from the slow session. A band kept for the level above loses its blockage first, so that the
 # abstract leaves those tracks open.
 if {$corner eq "slow"} {
-    set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-    foreach obstruction [[ord::get_db_block] getObstructions] {
-        if {[[$obstruction getBBox] getTechLayer] eq $reserved} { odb::dbObstruction_destroy $obstruction }
+    if {[info exists reserved_layer]} {
+        set reserved [[ord::get_db_tech] findLayer $reserved_layer]
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            if {[[$obstruction getBBox] getTechLayer] eq $reserved} { odb::dbObstruction_destroy $obstruction }
+        }
     }
     write_abstract_lef $build/views/$design.lef.part
     file rename -force $build/views/$design.lef.part $build/views/$design.lef

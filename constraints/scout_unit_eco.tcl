@@ -1,0 +1,2 @@
+# ECO revision of scout_unit: the same constraints
+source constraints/scout_unit.tcl
