@@ -375,12 +375,13 @@ slices, and two rows of five over each slice, centred on it, so that one pad of
 each rail lies on the slice's centre line. Pads stand at least 32 um apart, and
 35 um between pads of one rail. The four slices draw about 65 mW each, 93% of
 the unit's power, on their M6 pins, nine VDD and nine VSS pins across their
-width. M8 and M9 carry power only, in straps 1.7 um and 2 um wide (the deck
-allows 2 um at most) on a 5.4 um pitch, about 70% of each layer, with the M8
-straps in line with the slices' M6 pin pairs. Over the slices the top's M7
-straps are on a 5.4 um pitch, with a VDD strap on each slice's centre line,
-since the IR analysis takes each slice's current in at the middle of each of its
-M6 pins.
+width. M8 and M9 carry power only, in straps 1.7 um wide at 1.0 um spacing on
+a 5.4 um pitch, the widest pair that the deck's wide-metal spacing allows, with
+each M8 VDD strap centred on a slice VDD pin, so that the pin's cuts land under
+M8. Over the slices the top's M7 straps are on a 2.7 um pitch, with a VDD strap
+on each slice's centre line, since the IR analysis takes each slice's current
+in at the middle of each of its M6 pins. Each pad feeds its strap at points
+2 um apart over its length.
 
 The SLVT share is at most 32% of cells; LVT is unrestricted.
 

@@ -734,3 +734,279 @@ figures: setup -197.4 ps at SS, hold -16.8 ps at FF, port skew 78.6 ps, slew
 446 ps and VDD 2.41%, so the revised slice changed no path at the top. The
 routing check passes too: ``SIGNOFF FAIL scout_unit_eco: 26 passed; failed:
 slack, clocks, electrical; open: ir``.
+
+bench-2: the index link after a gap
+-----------------------------------
+
+The reader now follows a gap that resumes in a later orbit than the last orbit
+marker with that orbit's marker (design review, L4). The bench has an index
+receiver that places every entry from the stream alone (entries step the bx,
+markers set the orbit, a gap beat sets the resume bx) and checks each entry's
+orbit and bx against the crossing it carries, and against the slice 0 count
+that the test planned for that orbit and bx. ``index_resume`` holds the index
+credits from bx 3000 of orbit 0 through a short orbit 1 of 2,000 crossings, so
+that the writer's start of orbit 2 laps the reader::
+
+    index receiver cycle 157991: resume at orbit 1 bx 400 after the entry of orbit 0 bx 2999, 964 skipped
+
+``index_saturation`` now also needs a resume in a later orbit after a skipped
+count of 4095 (at orbit 1 bx 711). ``signoff run signoff/scout_unit.toml --only
+lock,design,bench`` passes 16 of 16 items, all 12 runs, with the sustained
+workload at 44.0 slots a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - index_credits
+     - index_saturation
+     - index_resume
+   * - original (commit a23fb48)
+     - fails: entry where the orbit marker of crossing 3590 is due
+     - fails: entry where the marker of crossing 4225 is due
+     - fails: entry where the marker of crossing 3964 is due
+   * - marker after every gap (first version)
+     - passes
+     - fails: 3,855 entries checked, at least 3,864 expected
+     - passes
+   * - marker after a gap into a later orbit (committed)
+     - passes
+     - passes
+     - passes
+
+The first version starved the link of entries while credits came back one or
+two a crossing, since each gap then cost three beats and the marker waits for
+two credits; the review of the change found it (finding G1). Not run on the new
+reader in this record: coverage, mutants and gate-level simulation, which the
+top's next whole sign-off runs.
+
+corr-1: the flow's post-route timing against the sign-off's
+------------------------------------------------------------
+
+The final stage's report left 22,129 drivers without parasitics, and the ECO
+stage's hold figure was 27 ps better than the sign-off's. ``extract_parasitics``
+annotates only the first of the session's two corners, and the port budgets
+were taken from the tree before extraction. On the final database of
+unit-route-3 (func mode; the flow does not time shift mode, where it leaves
+scan_en free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - sign-off (unit-signoff-2)
+     - flow before
+     - flow after
+   * - setup, SS
+     - -197.4
+     - -197.4
+     - -197.4
+   * - setup, FF
+     - +181.0
+     - +266.3
+     - +181.2
+   * - hold, SS
+     - +24.4
+     - -32.3 (a scan input into slice 1)
+     - +24.4
+   * - hold, FF
+     - -16.8
+     - -37.5 (gap_count behind the clock gate)
+     - -17.2
+
+After: the extraction written once and read into each corner with
+``read_spef -corner``, then the constraints read again (``flow/lib/extract.tcl``,
+in the ECO and final stages). The 141 drivers left without parasitics are the
+tree's dummy loads and unused slice outputs, which drive nothing; the stage
+stops on any other. Shift mode was not compared.
+
+flat-trace-1: why flat timing and the slice's model disagree
+------------------------------------------------------------
+
+Flat timing (flat-2) found hold -55.5 ps at FF into slice 3 where the top's
+sign-off against the slice's model found +7.1 ps on the same path,
+``link3_credit`` to the slice's ``credit_pin_reg``. We traced it stage by stage
+in sta with the sign-off's parasitics, derates and uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (FF, ps)
+     - flat
+     - model
+   * - data at the slice pin
+     - 310.1
+     - 310.1
+   * - clock at the slice's pin
+     - 236.8
+     - 232.3
+   * - hold constraint, from the pin's clock buffer
+     - 124.6
+     - 63.0
+   * - slack
+     - -55.5
+     - +7.1
+
+The models were written without parasitics: ``views.tcl`` extracted but never
+read the extraction back, so ``write_timing_model`` saw the bare pins' load. A
+model written again from the slice's netlist without SPEF matched the
+committed one to 0.0001 ps; with the sign-off SPEF the hold arc went from 62.7
+to 110.8 ps (48.1 ps of the difference). The pins' real slews add 2.2 ps, and
+11.3 ps is the 5% OCV on the slice's inner arcs, which the model does not
+carry. The slices' hanging rested on the same figure: the model's insertion
+delay was 141.8 ps at FF against 195 for the latest flop. Fixes: the views are
+read with their extraction (insertion now 303.6 ps at SS and 185.7 at FF), the
+top hangs each slice on that figure at both corners, and the top's ECO stage
+repairs hold to 15 ps, over the OCV that the model leaves out.
+
+The same run's clock report (scripts/flat_timing.sh, clocks.rpt) gave the tree
+before the change, latest arrivals in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS mean
+     - FF mean
+   * - top core_clk registers (2,083)
+     - 527.9
+     - 340.8
+   * - behind the bank and return clock gates (163)
+     - 604.1 to 607.6
+     - 363.6 to 366.0
+   * - slice registers, slice 0 / 1 / 2 / 3
+     - 665.2 / 649.3 / 559.1 / 597.1
+     - 410.1 / 399.5 / 357.3 / 403.8
+   * - farthest port register (slice_data[701]_reg) from the mean
+     - +83.5
+     - +60.6
+
+ir-probe-2: where the top's drop is lost
+----------------------------------------
+
+unit-signoff-2 found VDD 2.41% (16.8 mV) at a node of slice 2. Its drop map
+(``scripts/drop_map.py`` on the run's instance voltages) shows 15 to 16.8 mV at
+the four slices and under 3 mV at the top's own cells, because the analysis
+feeds each slice's 65 mW in at the middle of its nine VDD M6 pins. We replayed
+the sign-off's IR script in our own PSM runs on the placed top (16.8 mV, as
+the sign-off) and followed the worst node up to its bump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - voltage
+     - loss
+   * - bump feed point on M9
+     - 0.700000
+     -
+   * - M9 to its V8 over the VDD M8 strap
+     - 0.695079
+     - 4.9 mV
+   * - V8 and M8 to the slice's centre M7 strap
+     - 0.692773
+     - 2.3 mV
+   * - V7 into M7 at the M8 strap's south edge
+     - 0.690776
+     - 2.0 mV
+   * - M7 stub 0.34 um south to the pin
+     - 0.687445
+     - 3.3 mV
+   * - V6, 28 cuts, into the pin's middle
+     - 0.683182
+     - 4.3 mV
+
+The VDD M8 strap stood 0.16 um north of the VDD pin, so the pin's V6 cuts landed
+on M7 short of M8. The same replay measured these grids (bump sites unchanged;
+feed points every 2 um along each 16 um pad in place of three points):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - committed before (M8 1.7/1.0 north of the pin, M9 2.0/0.7, three points a pad)
+     - 2.40%
+     - 1.77%
+   * - M8 and M9 2.0/0.7, M8 over the pin, M5 at 2.7 um, core M7 at 5.4 um
+     - 1.96%
+     - 1.71%
+   * - M8 and M9 1.7/1.0, M8 centred on the pin, slice M7 at 5.4 um
+     - 2.19%
+     - 1.91%
+   * - the same with slice M7 at 2.7 um (committed, 62cd19c)
+     - 1.97%
+     - 1.75%
+
+Straps 2 um wide at 0.7 um spacing break the deck's wide-metal spacing
+(M8.S.8 and M9.S.8, 1 um from 1 um width on): the previous grid had 270 such
+M9 markers, which the sign-off counts as a stock class. The committed grid has
+none in a KLayout run of those rules on the grid's M8 and M9. The figures rest
+on the typical-only macro views and are estimates; the rest of the deck, EM and
+the M7 routing over the slices were not checked in the probe.
+
+unit-route-4: the top's new clock tree, broadcast trunks and grid
+-----------------------------------------------------------------
+
+The top from the index link change through GDS (commits 3c8ce85 to 28a15b8),
+12 threads. The clock stage (``flow/scout_unit/clock.tcl``) reported::
+
+    clock: u_top_node.u_bank_gate.u_icg serves 32 sinks, 3 clones for the rest
+    clock: register tree mean arrival 577.3 ps at SS, 377.8 ps at FF, 1920 registers
+    clock: u_top_node.u_bank_gate.u_icg_clone_1 on clknet_3_1_1_core_clk, -1.3 ps at SS and -9.8 ps at FF from the wanted arrival
+    clock: u_ring_master.u_core.u_return_gate.u_icg on clknet_4_1__leaf_core_clk, +34.3 ps at SS and +18.3 ps at FF from the wanted arrival
+    clock: 3 delay cells ahead of the register tree, the latest pin fed from the root -7.7 ps late
+    clock: u_slice0_clock_buffer with 8 delay cells, +15.9 ps at SS and +4.4 ps at FF from the wanted arrival
+    clock: 86 broadcast nets, 132 repeaters at 80.0 um
+
+The gates' registers now sit within 15 ps of the tree's mean at both corners
+(the return gate's, 35 registers, 18 to 43 ps late: its nearest tree nets are a
+level apart). Slice 2 hangs on the tree's root net; slices 0, 1 and 3 had no
+tree net near them early enough and are fed from beside the root. Three of the
+flow's runs stopped in the clock stage on faults of the new script, each fixed
+before the next: the port registers' move picked a leaf of ``ring_clk``'s
+tree for a ring register (caught by a 3.5 ns crossing path), the index macros
+were taken for slices, and a broadcast riser and its net had one name, which
+Yosys can't read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - note
+   * - clock tree, placement estimates
+     - -53.4 (scan_in[12] to slice 3)
+     - +10.0
+     -
+   * - global route, after repair
+     - -48.0 (orbit broadcast to slice 3)
+     - +7.5
+     - no overflow
+   * - detailed route
+     -
+     -
+     - 0 markers, 28.6 min, 18.6 GB
+   * - extraction before the ECO, both corners
+     - -6.2
+     - -22.5 (FF)
+     -
+   * - after the ECO's repair (hold to 15 ps) and reroute
+     - -4.4 (index credit counter)
+     - +5.2
+     - 0 markers, 27 min
+   * - flavour swap, 20 cells to SLVT
+     - +11.8
+     - +5.2
+     - no wire moved
+   * - final
+     - +11.8
+     - +5.2
+     - 56,348 um2 of cells, 29%
+
+The ECO stage's own reroute moves wires enough to leave a few ps either way
+on the paths it repaired, so the last setup misses are taken by the swap stage,
+which changes no wire. Scan shift on the final netlist passes: 18 chains,
+17,498 of 17,498 flops (chain 16 of 2,083 flops, chain 17 of 83).

@@ -1,0 +1,139 @@
+Integration of the scouting stream unit
+=======================================
+
+The unit ``scout_unit`` is placed on the chip as one hardened block of
+734 x 264 um in ASAP7. It holds four hardened slices ``scout_slice`` along its
+north edge and two index memories at the south centre. The ports, their timing
+and the register map are in *Interface of the scouting stream unit*; this page
+gives what the chip's floorplan, clock, power and test need besides.
+
+Outline and pins
+----------------
+
+Every signal pin is on the die edge, 24 x 192 nm, with the ports on the north
+and south edges on M5 and those on the west edge on M4. The block routes
+signals on M2 to M7 and uses M8 and M9 for power alone, so the chip may route
+over it from M8 up only where it leaves the power straps free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``trig<k>_data``, ``trig<k>_valid`` and ``trig<k>_last`` under slice k,
+       each bit in line with its slice pin; ``trig_bx_start`` and
+       ``trig_orbit_start`` under the channel between slices 1 and 2
+   * - north
+     - ``link<k>_*`` above slice k, in line with its slice pins; the index link
+       (``idx_*``) above the channel between slices 1 and 2
+   * - west
+     - the ring's host port (``ring_*``) at the south end, ``core_clk`` and
+       ``core_rst_n`` near y = 120 um, and ``scan_en``, ``scan_in`` and
+       ``scan_out`` level with the slices
+
+The slices sit at y = 189.312 um, slice k at x = 9.024 + 181.872 k um, with
+16 rows of the top's cells north of them for the link port buffers. Every port
+that switches has a buffer next to its pin. The trigger inputs have 380 ps of
+the period before the pins and the links and credits 470 ps, counted from the
+mean clock arrival at the top's registers; the ring ports have 4 ns of
+``ring_clk``'s 10 ns. The links drive 10 fF.
+
+Clocks
+------
+
+``core_clk`` (943 ps at SS) and ``ring_clk`` (10 ns) enter on the west edge and
+are asynchronous to each other. Each has its own tree inside the unit, which
+starts at the pin. The port budgets count from the mean arrival at the top's
+registers, so the chip's clock may arrive at the pin with any latency, as long
+as the trigger source and the link receivers are clocked on the same edge as
+that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the top's registers, SS
+     - mean arrival, FF
+   * - ``core_clk``
+     - see the README's figures of the latest run
+     - see the README's figures of the latest run
+   * - ``ring_clk``
+     - see the README's figures of the latest run
+     - see the README's figures of the latest run
+
+Resets and start-up
+-------------------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
+synchronised inside the unit. Each must be held low for at least 40 ns with
+both clocks running, so that the other domain sees it. The core logic leaves
+reset at most 6 cycles after ``core_rst_n`` rises, and inputs from the 6th
+cycle after the release on are taken.
+
+After a core reset every link's credit count is zero and returned credits are
+ignored, because the receiver may still hold beats from before the reset. The
+host then loads each receiver's depth into ``LINK_CREDITS`` of each slice and
+into ``IDX_CREDITS`` of the top, once the receiver is empty and no credit return
+is under way. ``IDX_CREDITS`` must be at least 2, since an orbit marker's two
+beats leave back to back. Credits must cover the round trip from a beat to its
+returned credit, or the link idles with words waiting.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and ground VSS. Its power straps are on
+M9, 1.7 um wide at a pitch of 5.4 um, VDD and VSS 2.7 um apart, over M8 straps
+of the same pitch. The IR analysis of the top assumed 16 um bump pads on the M9
+straps: a 32 um checkerboard of VDD and VSS pads south of the slices and two
+rows of five pads over each slice, centred on it (``scripts/bump_sources.py``
+writes the sites). The static drop budget of 3% is split into 1% inside each
+slice and 2% in the top. Both shares rest on the typical-only views of the
+memories, so they are estimates.
+
+Scan
+----
+
+Full scan has 18 chains, each on its own port pair, with no lockup latch since
+each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops
+   * - slice k, four chains
+     - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
+     - 958 or 959 each, 3,833 a slice
+   * - the top's ``core_clk`` flops
+     - ``scan_in[16]``, ``scan_out[16]``
+     - the rest of the top's core flops
+   * - the top's ``ring_clk`` flops
+     - ``scan_in[17]``, ``scan_out[17]``
+     - the ring domain's flops
+
+In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
+is open. The scan flops (SDFHx1) have only an inverted output, so a chain
+inverts every other bit; the shift check (``scripts/scan_shift.sh``) knows this.
+Chains 0 to 15 run from the west edge to the slices, so in functional mode the
+scan ports have a nominal 2% of the period and are held by the tester.
+
+Timing models
+-------------
+
+The slice's Liberty models (SS, TT and FF, one corner a session) are written
+from its routed database with its extracted parasitics and no driving cell. Their
+arcs carry no on-chip variation: on a path into a slice at FF, flat timing
+found 11 ps less hold margin than the model gave, so the top repairs hold to
+15 ps, and flat timing across both levels is the check of the boundary. A model
+of the whole unit for the chip is not part of this release yet.
+
+ECO revision
+------------
+
+The ECO revision adds the pT-zero rule to each slice: the register
+``PT_ZERO_RULE`` (slice register 0x08, bit 0, reset 0) makes a slot with a zero
+pT field empty. With the rule off it behaves like the base revision at every
+port. The change added 45 cells to each slice and moved none; the top, its
+floorplan, pins and clock tree are the base revision's.

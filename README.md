@@ -49,7 +49,9 @@ the buffer and index macros rest on their typical-only views and are estimates.
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 108,313 leaf cells in the unit | slice-route-4, flat-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
-The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze).
+The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
+one change since, in the top's index reader for design review finding L4
+(commit 3c8ce85).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
 and 7,815 in the top, below the estimates at any depth. Every miss is listed
@@ -57,30 +59,42 @@ with its figure and cause in [signoff/pending](signoff/pending). The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
-Three mutants survive the testbench. Two sit in the index's single-bit
-correction, which no port can reach because the index memory has no error
-injection, so a stuck data bit is corrected on every read. The third inverts
-the reset term of a clock gate's enable in the writer, whose registers are
-reloaded at every record, so no port shows it. The writer's queue bound is
-argued in the specification rather than asserted, since an assertion on it
-fired from a random start before the first reset.
+The testbench catches 30 of the 30 mutants that the sign-off draws: it flips
+stored bits in the index macro's simulation model, so the single-bit correction
+is exercised, and runs records that end at the next start after a full first
+beat, which reach the writer's CRC gate. The writer's queue bound is argued in
+the specification rather than asserted, since an assertion on it fired from a
+random start before the first reset.
 
-The port-trace comparison's workload never runs short of credits and never
-crosses an orbit, so a change in the credit logic or at an orbit boundary
-would pass it unseen. After a gap on the index link whose resume point lies in
-a later orbit at a bx other than 0, no orbit marker is sent, and the receiver
-depends on the skipped count, which fails once it saturates or after a short
-orbit (design review, finding L4). The ECO revision's bench changes the
-pT-zero rule only while no record is under way, so a change in mid-record is
-specified but not tested. The top's gated registers are clocked through 16
-delay buffers that balance them with the register tree at SS only; at FF they
-run 140 ps late, and the hold buffers that this calls for cost the top node's
-counters their setup at SS (runs/, unit-route-3). The final stage's own timing
-report leaves 22,129 drivers without parasitics after extraction, so its hold
-figure (-37.5 ps) is not trustworthy; the timing ECO stage reported +10.0 ps of
-hold where the sign-off found -16.8 ps at FF. The ECO top keeps the base top's
-routing, since its trial reroute of the nets at the slices did not converge;
-the blockages over the slices are what keep the two apart.
+After a gap on the index link that resumes in a later orbit than the last orbit
+marker, the marker of that orbit now follows the gap beat (design review, L4,
+and the review of the change, G1 to G7). The bench's index receiver places every
+entry from the stream alone, and the original reader fails three of its runs.
+Two of the change's review findings stay open: no test loads a single index
+credit or resets with a gap pending (G3, G7).
+
+The port-trace comparison runs two workloads on the original and the final RTL
+of both revisions: the sustained one, and one that runs short of link and index
+credits across two orbit boundaries without lapping the index reader. A lap is
+where the index link now differs from the original on purpose, and no trace
+compares it. The ECO revision's bench changes the pT-zero rule only while no
+record is under way, so a change in mid-record is specified but not tested.
+
+Known limits of the layout and the flow:
+
+- The slice's timing model carries no on-chip variation on its inner arcs
+  (OpenSTA's `write_timing_model` ignores derates), worth about 11 ps of hold
+  on a path into a slice at FF. The top repairs hold to 15 ps for it, and flat
+  timing is the check of the boundary. The unit's own model has the same
+  limit, and `make model-check` fails on it (trigger inputs up to 51 ps
+  optimistic at SS).
+- The ECO revision's slice was routed again in full by its ECO stage, so its
+  abstract and parasitics differ from the base slice's everywhere; the ECO
+  top keeps the base top's routing, since a reroute of the nets at the slices
+  did not converge, and the blockages over the slices keep the two apart.
+- The IR figures rest on the typical-only macro views and on the analysis's
+  model of each slice as one current source at the middle of its M6 pins.
+- `make views` has run only on copies of an earlier database, not end to end.
 
 ## Layout of the repository
 
@@ -114,7 +128,8 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make place` | both levels through detailed placement |
 | `make signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations, then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
+| `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
+| `make model-check` | the unit's timing model read in place of the unit, against the unit's own port slack at SS and FF |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that
 `.ci/run` and a release start empty.
