@@ -204,9 +204,11 @@ Findings during implementation
        their pins without buffers, missed hold by up to 67 ps, and the crossing
        broadcast to slice 3 missed setup by 75 ps at SS.
      - medium
-     - The slices hang 80 ps later; the top's paths into the slices and the
-       credit inputs take hold buffers.
-     - unit-cts-2 and unit-route-2; the top's sign-off and flat timing
+     - First the slices hung 80 ps later. They now hang so that their
+       registers, at the pin's arrival plus the routed insertion delay of the
+       slice's model at each corner, meet the top's mean arrival at SS and FF;
+       the models are written with the slice's extracted parasitics.
+     - unit-route-4; flat-3 (hold met into every slice at SS and FF)
 
 Review of the index link change
 -------------------------------

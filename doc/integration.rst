@@ -56,11 +56,15 @@ that mean.
      - mean arrival at the top's registers, SS
      - mean arrival, FF
    * - ``core_clk``
-     - see the README's figures of the latest run
-     - see the README's figures of the latest run
+     - 578.9 ps (spread 120.9 ps)
+     - 369.3 ps (spread 96.4 ps)
    * - ``ring_clk``
-     - see the README's figures of the latest run
-     - see the README's figures of the latest run
+     - 195.7 ps
+     - 129.3 ps
+
+These are the latest arrivals from the pin with the 5% late derate, from flat
+timing of run unit-route-4 (flat-3); the slices' registers lie within 57 ps of
+the ``core_clk`` mean at SS and 29 ps at FF.
 
 Resets and start-up
 -------------------
@@ -126,8 +130,11 @@ The slice's Liberty models (SS, TT and FF, one corner a session) are written
 from its routed database with its extracted parasitics and no driving cell. Their
 arcs carry no on-chip variation: on a path into a slice at FF, flat timing
 found 11 ps less hold margin than the model gave, so the top repairs hold to
-15 ps, and flat timing across both levels is the check of the boundary. A model
-of the whole unit for the chip is not part of this release yet.
+15 ps, and flat timing across both levels is the check of the boundary. The
+unit's own models (``make views``) are written the same way and have the same
+limit: read in place of the unit, they give the trigger inputs up to 51 ps more
+setup slack at SS than the unit's own timing, so chip integration should keep
+that margin on the unit's ports or time the unit's netlist with its SPEF.
 
 ECO revision
 ------------

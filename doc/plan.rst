@@ -191,7 +191,10 @@ until the latest such slice is on time, and each fed slice gets delay cells of
 its own. The index macros hang early, as the slice's buffer macros do.
 
 The boundary skew is the mean arrival of a slice's registers less that of the
-top's registers:
+top's registers. The clock stage balances it on placement parasitics and the
+slice's model; flat timing of the routed unit measures it with both levels'
+extracted parasitics and the 5% late derate, against the top's registers that
+launch into the slice:
 
 .. list-table::
    :header-rows: 1
@@ -199,21 +202,33 @@ top's registers:
    * - slice
      - SS, clock stage
      - FF, clock stage
+     - SS, flat
+     - FF, flat
    * - 0
      - +16.0 ps
      - +4.4 ps
+     - +29.0 ps
+     - +5.1 ps
    * - 1
      - +0.1 ps
      - -12.7 ps
+     - +34.2 ps
+     - +6.5 ps
    * - 2
      - +4.2 ps
      - +7.2 ps
+     - -9.2 ps
+     - -8.4 ps
    * - 3
      - -25.4 ps
      - +10.1 ps
+     - -10.9 ps
+     - +10.5 ps
 
-The clock stage's figures are the flow's, on placement parasitics and the
-slice's model.
+The model's insertion delay is that of the slice's latest register, about
+20 ps after its mean, and the derate adds 5% of the slice's tree in flat
+timing, so slices 0 and 1, fed from the root over the longest wires, come out
+later at SS than the clock stage aimed.
 
 Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
 link output stage, the header and mask registers and the ring nodes. Every gate

@@ -219,6 +219,33 @@ record below each group explains the runs that decided something.
      -
      - 108,313 leaf cells
 
+   * - unit-route-4
+     - 28a15b8
+     - GDS, with the timing ECO and flavour swap stages
+     - -53.4 after the tree; -48.0 at global route; +11.8 final
+     - 0 final
+     - +10.0 after the tree; +5.2 final (FF)
+     - 0
+     - 0 (router, 28.6 min on 12 threads; the ECO's reroute 27 min)
+     - 56,348 um2 of cells, 29%
+   * - unit-signoff-3
+     - 28a15b8
+     - whole sign-off of the top
+     - +11.8 (SS)
+     - 0
+     - +5.2 (FF)
+     -
+     - 0 (router check and deck)
+     - SIGNOFF FAIL, 27 passed; clocks and levels fail
+   * - flat-3
+     - 28a15b8
+     - flat timing, both levels' sign-off parasitics
+     - -37.9 (SS)
+     - -55.0 (SS)
+     - +2.5 (FF), +11.5 (SS)
+     -
+     -
+     - ECO revision (flat-eco-3): -38.0 setup, +2.3 hold
    * - unit-eco-signoff-2
      - 87de712
      - whole sign-off of the ECO top
@@ -1010,3 +1037,78 @@ The ECO stage's own reroute moves wires enough to leave a few ps either way
 on the paths it repaired, so the last setup misses are taken by the swap stage,
 which changes no wire. Scan shift on the final netlist passes: 18 chains,
 17,498 of 17,498 flops (chain 16 of 2,083 flops, chain 17 of 83).
+
+unit-signoff-3: the top's fourth route
+--------------------------------------
+
+``signoff run signoff/scout_unit.toml`` on unit-route-4 (complete, 88 minutes
+beside the ECO top's run, recorded in runs/signoff.csv) ended in
+``SIGNOFF FAIL scout_unit (not signed off): 27 passed; failed: clocks,
+levels``. Slack, electrical, IR, DRC, LVS, routing, grid, power and all function
+checks pass, with 30 of 30 mutants caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - unit-signoff-2
+     - unit-signoff-3
+   * - setup, SS
+     - -197.4 ps
+     - +11.8 ps
+   * - hold, FF
+     - -16.8 ps
+     - +5.2 ps
+   * - slew, electrical
+     - 446 ps at a broadcast segment
+     - within the limits
+   * - IR drop
+     - VDD 2.41%
+     - 14.0 mV, 1.998% (estimate)
+   * - port skew, SS
+     - 78.6 ps at 3 port registers
+     - 76.3 ps at 97 of 1,070 port registers
+   * - clock slew, TT
+     - within 60 ps
+     - 75.2 ps at 128 registers
+
+The flow's final report gave the same setup and hold (+11.8 ps at SS, +5.2 ps
+at FF) as the sign-off on this database. The clocks misses are the tree's, not
+the hanging's: the register tree's leaves spread 121 ps at SS (flat-3), so
+port registers at its late leaves stand up to 76 ps after the mean, and the
+bank gate's four clones drive 32 registers each from an ICGx4, which gives
+75 ps of clock slew at TT::
+
+    fail port_skew/func/SS/core_clk: 0.076316 ns (at most 0.04715), slice_data[57]_reg/CLK at 0.6189, mean 0.5426; 97 of 1070 port registers over
+    fail slew/func/TT: 75.208 ps (at most 60), u_top_node.orbit_error_count[15]_reg/CLK; 128 of 2166 pins over
+
+The next tree should cut the clones to 16 registers or take a stronger gate,
+and balance the register tree's leaves rather than only its levels. Levels
+fails because the slice's run predates the index reader change, which the
+slice's design reads with the top's bench::
+
+    fail scout_slice: build/signoff/slice_full/report.json says PASS, but changed since: rtl/scout_index_reader.sv
+
+The drop map (``doc/unit_drop_vdd.png``, ``scripts/drop_map.py`` on this run)
+shows 12 to 14 mV at the slices' current nodes and under 3 mV at the top's
+cells.
+
+The ECO top's run (unit-eco-signoff-3, on the base layout with the revised
+slice's abstract, views and GDS) passed lock, size, structure, equiv, design,
+frozen, bench, coverage, gatesim and rtl, and was then stopped by the
+machine's memory, as its lower priority intended, beside the base top's run.
+It was not run again in this round.
+
+flat-3: flat timing of unit-route-4
+-----------------------------------
+
+``scripts/flat_timing.sh`` on unit-signoff-3 and slice-signoff-5: hold passes
+in both modes at SS (+11.5 ps) and FF (+2.5 ps), where flat-2 had -55.5 ps into
+slice 3. Setup misses at SS by 37.9 ps on 5 endpoints into slice 3: the scan
+input ``scan_in[12]`` to the slice's first scan flop in functional mode, where
+the port has a nominal 2% of the period and runs 600 um, and the orbit broadcast
+from the trigger input of slice 0 (-7.4 ps). The top's repair met these paths
+against the slice's model, whose inner arcs carry no on-chip variation; the
+sign-off of the top passed them. The ECO revision (flat-eco-3, slice-eco-signoff-2
+with the ECO top's sign-off parasitics) gives -38.0 ps and +2.3 ps alike. The
+clock report of this run is in the specification's table of boundary skew.

@@ -16,37 +16,46 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of unit-route-3 in runs/.*
+database of unit-route-4 in runs/.*
 
 ## Status
 
 The slice and its ECO revision are signed off: `signoff run` gives
 `SIGNOFF PASS scout_slice` (run slice-signoff-5, flow of commit e667209) and
 `SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-2, flow of commit b178980). The
-top is not signed off, so the unit as a whole is not: its complete sign-off run
-(unit-signoff-2, flow of commit e623d9a) passes 25 checks, LVS, DRC and routing
-among them, and fails slack, clocks and electrical, with the IR drop open. The
-figures come from the runs named in [runs/README.rst](runs/README.rst); those of
-the buffer and index macros rest on their typical-only views and are estimates.
+slices' runs predate the one RTL change since, in the top's index reader,
+which their designs read with the top's bench, so they must be run again on an
+unchanged layout. The top is not signed off, so the unit as a whole is not. Its
+complete sign-off run (unit-signoff-3, flow of commits up to 28a15b8) passes 27
+checks, slack, electrical, IR drop, DRC, LVS and all function checks among
+them. It fails clocks, on port skew and on clock slew at the clock gates'
+clones, and levels, because the slice's run is stale. The ECO
+revision's top was not signed off in this round. Flat timing across both levels
+passes hold everywhere and misses setup by 37.9 ps into slice 3 at SS. The
+figures come from the runs named in [runs/README.rst](runs/README.rst); those
+that rest on the buffer and index macros' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +11.0 ps (SS), hold +2.5 ps (FF), 17,018 endpoints | slice-signoff-5 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-5 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, before the index reader change; to be run again on the same layout | slice-signoff-5 | met, stale |
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-3 | met |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-4 | met |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 25 checks passed (structure, crossings, LVS, DRC, routing, macros, power, equivalence, bench, gate-level simulation among them); fails: slack (setup -197.4 ps SS on 43 endpoints of the top node's error counters, hold -16.8 ps FF on 83 trigger inputs), clocks (port skew 78.6 ps at 3 port registers, limit 47.2), electrical (broadcast slew 446 ps, limit 320) | unit-route-3, unit-signoff-2 | open |
-| top IR drop | at most 2% | VDD 2.41% at the slices' pin centres, VSS within 2% (estimate) | unit-signoff-2 | open |
-| ECO revision of the top | signed off around the revised slice | the base top's layout on the revised slice's abstract; SIGNOFF FAIL, 26 checks passed (frozen, macros, LVS, DRC and routing among them); slack, clocks, electrical and IR fail with the base top's figures | unit-eco-signoff-2 | open |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF | setup -197.4 ps at SS (the top node's counters); hold -55.5 ps (FF) into slice 3 and -8.9 ps into slice 2; slices 0 and 1, ring hops and return leg pass | flat-2 | open |
+| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 27 passed: slack (setup and hold at SS, TT and FF), electrical, DRC, LVS, routing, IR and every function check pass; clocks and levels fail | unit-route-4, unit-signoff-3 | open |
+| top setup and hold, sign-off | no negative slack | setup +11.8 ps (SS), hold +5.2 ps (FF), both modes, 12,922 endpoints; the flow's final report gave the same | unit-signoff-3 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port skew 76.3 ps at SS at slice_data[57]_reg (limit 47.2, 97 of 1,070 port registers over); slew 75.2 ps at TT at 128 registers behind the bank gate's clones | unit-signoff-3 | open |
+| top IR drop | at most 2% | 14.0 mV, 1.998% (estimate; own replay before the run 1.97% VDD, 1.75% VSS) | unit-signoff-3, ir-probe-2 | met |
+| ECO revision of the top | signed off around the revised slice | not signed off in this round: its run stopped on the machine's memory beside the base top's after 10 checks had passed (frozen among them); it shares the base top's layout | unit-eco-signoff-3 | open |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | hold met everywhere (+2.5 ps at FF, +11.5 ps at SS); setup -37.9 ps at SS into slice 3 on 5 endpoints (scan_in[12] in func mode, the orbit broadcast at -7.4 ps); the ECO revision alike (-38.0 ps) | flat-3, flat-eco-3 | open |
+| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal on unit-route-4's | corr-1, unit-signoff-3 | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass (12 in the ECO revision); 99.6% lines, 99.1% branches; 27 of 30, 20 of 20 | bench-1, slice-signoff-5 | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-signoff-3 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 108,313 leaf cells in the unit | slice-route-4, flat-2 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 104,660 leaf cells in the unit (108,313 before the flow correlation) | slice-route-4, flat-3 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
