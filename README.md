@@ -55,7 +55,7 @@ that rest on the buffer and index macros' typical-only views are estimates.
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-signoff-3 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 104,660 leaf cells in the unit (108,313 before the flow correlation) | slice-route-4, flat-3 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 104,660 leaf cells in the unit (108,313 in flat-2) | slice-route-4, flat-3 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
