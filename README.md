@@ -115,7 +115,7 @@ Known limits of the layout and the flow:
 | `flow/` | the Tcl flow library (`flow/lib/`) and each level's setup, floorplan, power grid and clock scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | the design descriptions that the sign-off reads |
-| `doc/` | specification (`plan.rst`), interface and register map (`interface.rst`), design review |
+| `doc/` | specification (`plan.rst`), interface and register map (`interface.rst`), integration notes (`integration.rst`), design review, layout picture and drop map |
 | `eco/` | the ECO revision's patch of the RTL, model and testbench, and its make rules |
 | `tests/` | four-state reset simulation, port-trace comparison, scan shift check |
 | `scripts/` | flat timing, scan shift, floorplan and scan targets check, SLVT share, layout picture |
