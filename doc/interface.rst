@@ -671,13 +671,60 @@ like the other slice registers:
        a write and read as 0
 
 A core reset clears the register, and a reset of the ring alone leaves it as
-it is. A write takes effect before its response. Each beat is classified with
-the value that the register has when the beat reaches the classifier, and the
-four slots of a beat always see the same value. Beats that arrive at the top's
-pins after the response of the write are classified under the new value. A
-record that is under way during the write can have beats classified under
-either value, so the host should change the rule while the trigger stream
-carries no record, for example between runs.
+it is.
+
+Changing the rule
+~~~~~~~~~~~~~~~~~
+
+Each beat is classified under one value of the rule, and the four slots of a
+beat always see the same value. The value changes at a fixed beat, which can
+fall inside a record. Number the ``core_clk`` rising edges after the
+``ring_clk`` edge that takes the write (``ring_cmd_valid`` and
+``ring_cmd_ready`` high) as 1, 2, 3 and so on. A ``core_clk`` edge at the same
+instant as that ``ring_clk`` edge is not counted. For a write to slice k, the
+beat at the trigger pins on edge 4 + 2k is the first one classified under the
+new value, and every beat before it is classified under the old one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the take
+     - event
+   * - 2
+     - the core side sees the request through its two-stage synchroniser
+   * - 3
+     - the master puts the frame on the ring
+   * - 4
+     - the frame passes the top's node
+   * - 4 + 2k
+     - the first beat under the new value is at the trigger pins
+   * - 5 + 2k
+     - slice k's node takes the write
+   * - 6 + 2k
+     - that beat is classified, two registers behind the pins
+   * - 16
+     - the frame is back at the master and the acknowledge rises
+
+``ring_rsp_valid`` follows on the third ``ring_clk`` edge after edge 16. Slice
+k's node therefore holds the new value 11 - 2k core cycles before the
+acknowledge and more than two ``ring_clk`` periods before the response, and
+every beat that reaches the pins after the response is classified under the
+new value. A read of ``PT_ZERO_RULE`` gives the value that slice k's node
+holds when the read's frame passes it, so a read taken after the response of
+the write gives the new value.
+
+A record that is under way at the change keeps the split. Its beats up to edge
+3 + 2k are classified under the old value and its later beats under the new
+one. Its mask, object count, data words and CRC follow the classification of
+each beat, and a record that is left with no object and no flag is an empty
+crossing. For example, a write to slice 1 whose first counted edge carries
+beat 10 of a record of 24 beats makes beats 0 to 14 old and beats 15 to 23
+new.
+
+The edge numbers are exact in the RTL. On silicon, a request that changes
+close to a ``core_clk`` edge can be resolved one edge later by the
+synchroniser, and every number above then moves by one edge. A host that needs
+every record classified under one value changes the rule between records.
 
 The ``ID`` registers read the same in both revisions. A host can tell the
 revisions apart by writing 1 to a slice's ``PT_ZERO_RULE`` and reading it back,
@@ -699,6 +746,8 @@ Where requests meet
   link protocol).
 * A host write to a counter in the cycle of a hardware event sets the counter
   to the written value plus one.
+* A write to ``PT_ZERO_RULE`` while a record is under way splits the record at
+  the beat given in "Changing the rule" above.
 * A host write to ``LINK_CREDITS`` or ``IDX_CREDITS`` in the cycle in which a
   beat leaves or a credit returns loads the written value; that cycle's beat
   and credit are not counted.

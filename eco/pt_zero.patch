@@ -1,8 +1,10 @@
 ECO revision of the scouting stream unit: the pT-zero rule.
 While bit 0 of a slice's PT_ZERO_RULE register is set, a valid slot whose pT
 field (bits 15:0) is zero also counts as empty. The register resets to 0.
-RTL of the slice, reference model and testbench (run +test=pt_zero), applied
-with patch -p1 to a copy of rtl/, tb/, model/ and designs/ by make eco-rtl.
+RTL of the slice, reference model and testbench (run +test=pt_zero, which
+ends with the switches inside records that +test=pt_zero_switch runs alone),
+applied with patch -p1 to a copy of rtl/, tb/, model/ and designs/ by make
+eco-rtl.
 
 diff -ruN a/designs/scout_slice.json b/designs/scout_slice.json
 --- a/designs/scout_slice.json
@@ -20,7 +22,7 @@ diff -ruN a/designs/scout_slice.json b/designs/scout_slice.json
 diff -ruN a/designs/scout_unit.json b/designs/scout_unit.json
 --- a/designs/scout_unit.json
 +++ b/designs/scout_unit.json
-@@ -79,7 +79,8 @@
+@@ -80,7 +80,8 @@
        "+test=reset_traffic +seed=8",
        "+test=reset_sweep +seed=9",
        "+test=random_traffic +seed=10",
@@ -33,15 +35,27 @@ diff -ruN a/designs/scout_unit.json b/designs/scout_unit.json
 diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
 --- a/model/scout_model_pkg.sv
 +++ b/model/scout_model_pkg.sv
-@@ -310,6 +310,7 @@
+@@ -53,6 +53,10 @@
+   localparam int CREDIT_LAG = 4;
+   localparam int HISTORY = 8192;
+ 
++  // Ring latency of a PT_ZERO_RULE write, exact in cycles
++  localparam int RULE_FIRST = 3;
++  localparam int RULE_HOP = 2;
++
+   // Kinds of register events
+   localparam int HOST_SET = 0;
+   localparam int EVENT_SET = 1;
+@@ -310,6 +314,8 @@
      int outcome = 0;
      int count = 0;
      bit [2:0] flags = 0;
 +    int left_out = 0;
++    bit [1:0] rules_seen = 0;
  
      function new(int crossing, int bx, int unsigned orbit, longint cycle, bit measured);
        this.crossing = crossing;
-@@ -321,13 +322,20 @@
+@@ -321,13 +327,20 @@
        partial = '0;
      endfunction
  
@@ -65,27 +79,33 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
            mask[4*kept + j] = 1;
            objects++;
            partial[64*partial_count +: 64] = data[64*j +: 64];
-@@ -342,6 +350,7 @@
+@@ -340,8 +353,10 @@
+         end
+       end
        kept++;
++      rules_seen[pt_zero_rule] = 1;
        beat_cycle.push_back(cycle);
        beat_objects.push_back(objects);
 +      return zero_pt;
      endfunction
  
      function void finish(longint cycle, bit by_start);
-@@ -400,6 +409,11 @@
+@@ -400,6 +415,14 @@
      history_c truncated;
      history_c stray;
      history_c malformed;
 +    history_c pt_zero_register;
 +    bit pt_zero_rule = 0;
++    longint rule_from[$];
++    bit rule_value[$];
 +    longint zero_pt_objects = 0;
 +    longint zero_pt_left_out = 0;
 +    int emptied_by_rule = 0;
++    int split_records = 0;
      int packets_checked = 0;
      int records_checked = 0;
      int runs_checked = 0;
-@@ -417,6 +431,7 @@
+@@ -417,6 +440,7 @@
        truncated = new(0);
        stray = new(0);
        malformed = new(0);
@@ -93,16 +113,40 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
      endfunction
  
      function void reset(longint cycle);
-@@ -438,6 +453,8 @@
+@@ -438,6 +462,10 @@
        truncated.reset_at(cycle, 0);
        stray.reset_at(cycle, 0);
        malformed.reset_at(cycle, 0);
 +      pt_zero_register.reset_at(cycle, 0);
 +      pt_zero_rule = 0;
++      rule_from.delete();
++      rule_value.delete();
      endfunction
  
      function string tag();
-@@ -467,7 +484,10 @@
+@@ -455,9 +483,21 @@
+       return sent_history[t % HISTORY];
+     endfunction
+ 
++    // The beat of cycle first and every later beat are classified under the new value. The node
++    // itself holds the new value from the next cycle on, which is when a read can see it.
++    function void schedule_rule(longint first, bit value);
++      rule_from.push_back(first);
++      rule_value.push_back(value);
++      pt_zero_register.add(first + 1, HOST_SET, {31'd0, value});
++    endfunction
++
+     // Trigger inputs of one cycle
+     function void take_inputs(longint cycle, bit accepted, int crossing, int bx, int unsigned orbit,
+                               bit valid, bit last, bit [255:0] data);
++      while (rule_from.size() > 0 && rule_from[0] <= cycle) begin
++        void'(rule_from.pop_front());
++        pt_zero_rule = rule_value.pop_front();
++      end
+       if (accepted) begin
+         if (open_record != null) finish_record(cycle, 1);
+         open_record = new(crossing, bx, orbit, cycle, measuring);
+@@ -467,7 +507,10 @@
          if (open_record == null) begin
            stray.add(cycle, EVENT_COUNT, 0);
          end else begin
@@ -114,7 +158,15 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
            if (last) finish_record(cycle, 0);
          end
        end
-@@ -549,6 +569,7 @@
+@@ -475,6 +518,7 @@
+ 
+     function void finish_record(longint cycle, bit by_start);
+       open_record.finish(cycle, by_start);
++      if (open_record.rules_seen == 2'b11) split_records++;
+       if (open_record.overlong || open_record.unterminated) malformed.add(cycle, EVENT_COUNT, 0);
+       open_record = null;
+     endfunction
+@@ -549,6 +593,7 @@
        r.outcome = outcome;
        if (outcome == STORED && r.empty()) begin
          r.flags = 3'b100;
@@ -122,7 +174,7 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
          if (run_open && r.bx != 0) begin
            run_length++;
            r.count = 0;
-@@ -960,7 +981,7 @@
+@@ -969,7 +1014,7 @@
      function bit writable(int node, int number);
        if (!mapped(node, number) || number == REG_ID) return 0;
        if (node == 0) return number != REG_CROSSING && number != REG_ORBIT;
@@ -131,7 +183,7 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
      endfunction
  
      function credit_c credit_of(int node, int number);
-@@ -990,11 +1011,13 @@
+@@ -999,11 +1044,23 @@
          REG_TRUNCATED: return slices[node - 1].truncated;
          REG_STRAY_BEATS: return slices[node - 1].stray;
          REG_MALFORMED: return slices[node - 1].malformed;
@@ -141,23 +193,30 @@ diff -ruN a/model/scout_model_pkg.sv b/model/scout_model_pkg.sv
      endfunction
  
 -    // Effect of a write answered without an error in cycle t
-+    // Effect of a write answered without an error in cycle t. The bench changes the pT-zero rule only
-+    // while no beat is on its way to the classifier, so the rule can take effect at the answer.
++    // Write to PT_ZERO_RULE taken on a ring_clk edge, where t is the cycle of the beat at the pins on
++    // the first core_clk edge after that edge. Slice 0 classifies the beat of cycle t + RULE_FIRST under
++    // the new value, and each slice further along the ring takes the frame RULE_HOP cycles later.
++    function void rule_write(bit [7:0] address, bit [31:0] data, longint t);
++      int node;
++      node = address[7:5];
++      if (node < 1 || node > 4 || address[4:0] != REG_PT_ZERO_RULE) return;
++      slices[node - 1].schedule_rule(t + RULE_FIRST + RULE_HOP * (node - 1), data[0]);
++    endfunction
++
++    // Effect of a write answered without an error in cycle t. PT_ZERO_RULE has taken effect already,
++    // from the cycle that rule_write gave it.
      function void host_write(bit [7:0] address, bit [31:0] data, longint t);
        int node;
        int number;
-@@ -1002,6 +1025,10 @@
+@@ -1011,6 +1068,7 @@
        node = address[7:5];
        number = address[4:0];
        if (!writable(node, number) || credit_of(node, number) != null) return;
-+      if (node > 0 && number == REG_PT_ZERO_RULE) begin
-+        data = {31'd0, data[0]};
-+        slices[node - 1].pt_zero_rule = data[0];
-+      end
++      if (node > 0 && number == REG_PT_ZERO_RULE) return;
        h = history_of(node, number);
        if (h != null) h.add(t, HOST_SET, data);
      endfunction
-@@ -1038,8 +1065,6 @@
+@@ -1047,8 +1105,6 @@
        reads_checked++;
        if (number == REG_ID) begin
          values.push_back(node == 0 ? UNIT_ID : SLICE_ID);
@@ -330,16 +389,61 @@ diff -ruN a/rtl/scout_slice_node.sv b/rtl/scout_slice_node.sv
 diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
 --- a/tb/scout_unit_tb.sv
 +++ b/tb/scout_unit_tb.sv
-@@ -116,6 +116,8 @@
+@@ -118,6 +118,11 @@
    scout_model model;
    int error_limit = 10;
    bit noisy_idle = 0;
 +  int zero_pt_percent = 10;
 +  int single_bit_percent = 0;
++  bit [3:0] rule_state = '0;
++  longint switch_first[4] = '{default: 0};
++  int switch_cases = 0;
    bit finished = 0;
    realtime time_limit = 1.0e6;
  
-@@ -625,7 +627,8 @@
+@@ -219,6 +224,14 @@
+   int ring_commands = 0;
+   logic ready_seen = 0;
+ 
++  // Writes of PT_ZERO_RULE
++  bit rule_pending = 0;
++  realtime rule_take_time = 0.0;
++  bit [7:0] rule_address = '0;
++  bit [31:0] rule_data = '0;
++  longint rule_take_cycle = 0;
++  event rule_taken;
++
+   // Sweep outcomes
+   int sweep_points = 0;
+   int sweep_errors = 0;
+@@ -708,9 +721,26 @@
+       ring_commands++;
+       c = model.credit_of(ring_cmd_addr[7:5], ring_cmd_addr[4:0]);
+       if (ring_cmd_write && c != null) c.load_begin();
++      if (ring_cmd_write && ring_cmd_addr[4:0] == REG_PT_ZERO_RULE) begin
++        rule_pending = 1;
++        rule_take_time = t + 0.05;
++        rule_address = ring_cmd_addr;
++        rule_data = ring_cmd_wdata;
++      end
+     end
+   endfunction
+ 
++  // First core edge after the ring edge that took a PT_ZERO_RULE write
++  // A core edge at the same instant as the ring edge still samples the request low, so it does not count.
++  always @(posedge core_clk) begin
++    if (rule_pending && $realtime > rule_take_time + 0.0005) begin
++      rule_pending = 0;
++      rule_take_cycle = cycle;
++      if (!core_held && core_fall_time < rule_take_time) model.rule_write(rule_address, rule_data, cycle);
++      -> rule_taken;
++    end
++  end
++
+   // One command: presented until taken, then answered or dropped
+   task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] data, output bit answered);
+     host_write = write;
+@@ -818,7 +848,8 @@
      bit [63:0] o;
      o = rng.wide();
      o[63] = 1;
@@ -349,15 +453,16 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      return o;
    endfunction
  
-@@ -800,6 +803,7 @@
+@@ -994,6 +1025,8 @@
        "reset_traffic": test_reset_traffic();
        "reset_sweep": test_reset_sweep();
        "random_traffic": test_random();
 +      "pt_zero": test_pt_zero();
++      "pt_zero_switch": test_pt_zero_switch();
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
-@@ -1183,7 +1187,7 @@
+@@ -1484,7 +1517,7 @@
      end
      for (int r = REG_START_ERRORS; r <= REG_IDX_GAPS; r++) ring_write(address_of(0, r), rng.next());
      for (int n = 1; n <= 4; n++)
@@ -366,7 +471,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      for (int n = 0; n <= 4; n++) ring_write(address_of(n, REG_SCRATCH), rng.next());
      read_all_registers();
  
-@@ -1194,7 +1198,6 @@
+@@ -1495,7 +1528,6 @@
      for (int n = 1; n <= 4; n++) begin
        ring_write(address_of(n, REG_ID), rng.next());
        ring_write(address_of(n, REG_BUFFER_FILL), rng.next());
@@ -374,13 +479,13 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      end
      read_all_registers();
  
-@@ -1573,4 +1576,114 @@
+@@ -1874,4 +1906,287 @@
      expect_at_least("packets", packets_checked(), 30);
    endtask
  
 +  // pT-zero rule
 +
-+  // The rule changes only while no beat is on its way to the classifier, so the model can apply it at the answer.
++  // Enables set between traffic phases
 +  task automatic set_pt_zero_rule(bit [3:0] enables);
 +    wait_frames();
 +    wait_cycles(10);
@@ -433,9 +538,10 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
 +  endfunction
 +
 +  // The rule off after reset, on in two slices and then in all four, off again, and cleared by a core reset
-+  // but not by a ring reset, with many valid slots of zero pT in every phase
++  // but not by a ring reset, with many valid slots of zero pT in every phase. The sign-off bench takes
++  // twelve runs at most, so this run also carries the switches inside records.
 +  task automatic test_pt_zero();
-+    time_limit = 200000.0;
++    time_limit = 400000.0;
 +    zero_pt_percent = 40;
 +    single_bit_percent = 20;
 +    start_unit(1);
@@ -486,6 +592,178 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
 +    end
 +    expect_at_least("packets", packets_checked(), 300);
 +    expect_at_least("index entries", model.entries_checked, 100);
++
++    // switches inside records
++    zero_pt_percent = 40;
++    single_bit_percent = 0;
++    pt_zero_switches();
++  endtask
++
++  // pT-zero rule switched inside records
++
++  // Beat of a switched record with at least one valid slot of zero pT, and no object when sparse
++  function automatic bit [255:0] switch_beat(bit sparse);
++    bit [255:0] beat;
++    for (int j = 0; j < 4; j++) begin
++      bit [63:0] o;
++      int kind;
++      o = rng.wide();
++      kind = rng.range(sparse ? 1 : 0, 2);
++      o[63] = kind != 2;
++      if (kind == 1) o[15:0] = '0;
++      else if (o[15:0] == '0) o[0] = 1;
++      beat[64*j +: 64] = o;
++    end
++    beat[64 * rng.range(0, 3) +: 64] = {1'b1, 47'(rng.wide()), 16'd0};
++    return beat;
++  endfunction
++
++  function automatic void put_switch_beat(ref frame_t block[$], input int at, input int s, input bit last,
++                                          input bit sparse);
++    block[at].valid[s] = 1;
++    block[at].data[s] = switch_beat(sparse);
++    block[at].last[s] = last;
++  endfunction
++
++  // Short records in the slices whose rule stays as it is
++  function automatic void put_others(ref frame_t block[$], input int at, input bit [3:0] targets);
++    for (int s = 0; s < 4; s++)
++      if (!targets[s]) put_record(block, at, s, rng.range(1, 3), rng.range(0, 4), 1);
++  endfunction
++
++  // Beats from position - 1 to the end of slice k's record, pushed on the first core edge after the
++  // write was taken, so that beat position lands on the first cycle of the new rule
++  task automatic push_switch_tail(int k, int beats, int position, bit open, bit [3:0] targets, bit sparse);
++    frame_t block[$];
++    longint first;
++    int from;
++    int at;
++    if (frames.size() != 0) fail($sformatf("cycle %0d: %0d frames still queued at the rule write", cycle, frames.size()));
++    first = rule_take_cycle + RULE_FIRST + RULE_HOP * k;
++    from = (position > 0) ? position - 1 : 0;
++    at = int'(first - rule_take_cycle) - 1 - (position - from);
++    block_of(block, at + beats - from + 4);
++    if (open) begin
++      put_start(block, at, -1);
++      put_others(block, at, targets);
++    end
++    for (int b = from; b < beats; b++) put_switch_beat(block, at + b - from, k, b == beats - 1, sparse);
++    push_block(block);
++    switch_first[k] = first;
++  endtask
++
++  // One record in each slice of targets, switched to value at the given beat position by a write to
++  // each target slice in turn. Position 0 switches at the first beat and position beats just after
++  // the last one.
++  task automatic switch_case(bit [3:0] targets, int beats, int position, bit value);
++    frame_t block[$];
++    bit open;
++    bit sparse;
++
++    // rule at the old value, stream idle
++    wait_frames();
++    for (int k = 0; k < 4; k++)
++      if (targets[k] && rule_state[k] == value) begin
++        ring_write(address_of(k + 1, REG_PT_ZERO_RULE), 32'(!value));
++        rule_state[k] = !value;
++      end
++    wait_cycles(30);
++    sparse = beats == 1 && rng.chance(50);
++
++    // start and the beats ahead of the switch
++    // The block ends in idle frames. The last frame of a block pushed from this task was seen to reach
++    // the pins as an idle frame, so no beat is placed there.
++    open = 1;
++    if (position >= 2) begin
++      block_of(block, (position > 4) ? position : 4);
++      put_start(block, 0, -1);
++      put_others(block, 0, targets);
++      for (int k = 0; k < 4; k++)
++        if (targets[k])
++          for (int b = 0; b < position - 1; b++) put_switch_beat(block, b, k, 0, sparse);
++      push_block(block);
++      open = 0;
++    end
++
++    // write and the rest of the record, slice by slice
++    for (int k = 0; k < 4; k++) begin
++      if (!targets[k]) continue;
++      wait_frames();
++      fork
++        ring_write(address_of(k + 1, REG_PT_ZERO_RULE), (rng.next() & ~32'd1) | 32'(value));
++        begin
++          @(rule_taken);
++          push_switch_tail(k, beats, position, open, targets, sparse);
++        end
++      join
++      open = 0;
++      rule_state[k] = value;
++    end
++    wait_frames();
++    wait_cycles(4);
++    for (int k = 0; k < 4; k++)
++      if (targets[k]) check_switch(k, beats, position, value);
++    switch_cases++;
++  endtask
++
++  // The switch must fall between the beats on either side of position, as planned
++  function automatic void check_switch(int k, int beats, int position, bit value);
++    record_c r;
++    r = model.slices[k].records[model.slices[k].records.size() - 1];
++    if (r.kept != beats
++        || (position > 0 && r.beat_cycle[position - 1] != switch_first[k] - 1)
++        || (position < beats && r.beat_cycle[position] != switch_first[k]))
++      fail($sformatf("slice %0d: record of %0d beats switched at beat %0d is not placed around cycle %0d (beats in cycles %p)",
++                     k, r.kept, position, switch_first[k], r.beat_cycle));
++    if (verbose)
++      $display("slice %0d: rule %0d from cycle %0d, at beat %0d of %0d", k, value, switch_first[k], position, beats);
++  endfunction
++
++  // Every beat position of short and full records, one-beat records on either side of the switch, in one
++  // slice and in several, each switched on and then off
++  task automatic pt_zero_switches();
++    int lengths[6] = '{1, 2, 3, 5, 12, 24};
++    bit [3:0] groups[4] = '{4'b1111, 4'b0101, 4'b1010, 4'b0110};
++    int lone;
++    wait_frames();
++    wait_cycles(20);
++    foreach (model.slices[k]) rule_state[k] = model.slices[k].pt_zero_rule;
++
++    lone = 0;
++    foreach (lengths[i])
++      for (int position = 0; position <= lengths[i]; position++)
++        for (int value = 1; value >= 0; value--) begin
++          switch_case(4'(1 << lone), lengths[i], position, value[0]);
++          lone = (lone + 1) % 4;
++        end
++    report_pt_zero("switched in one slice");
++
++    foreach (groups[g])
++      foreach (lengths[i]) begin
++        int position;
++        position = rng.range(0, lengths[i]);
++        switch_case(groups[g], lengths[i], position, 1);
++        switch_case(groups[g], lengths[i], lengths[i] - position, 0);
++      end
++    report_pt_zero("switched in several slices");
++
++    for (int c = 0; c < 10; c++) push_random(60, 15, next_spacing());
++    push_flush();
++    drain(4000);
++    for (int k = 0; k < 4; k++) ring_read(address_of(k + 1, REG_PT_ZERO_RULE));
++    read_all_registers();
++
++    expect_at_least("switch cases", switch_cases, 150);
++    foreach (model.slices[s])
++      expect_at_least($sformatf("slice %0d records with beats under both values", s), model.slices[s].split_records, 20);
++  endtask
++
++  task automatic test_pt_zero_switch();
++    time_limit = 400000.0;
++    zero_pt_percent = 40;
++    start_unit(1);
++    pt_zero_switches();
++    expect_at_least("packets", packets_checked(), 300);
 +  endtask
 +
  endmodule
