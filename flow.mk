@@ -18,7 +18,7 @@ STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
-STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_swap := $(FLOW_LIB) flow/lib/swap.tcl
 STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl flow/lib/extract.tcl
 
@@ -88,7 +88,7 @@ build/$(1)/5_route.odb: build/$(1)/5_route.inputs
 	$$(call run_openroad,$(1),flow/lib/route.tcl,5_route)
 
 build/$(1)/5_2_eco.inputs: build/$(1)/5_route.odb $(STAGE_SCRIPTS_eco) flow/$(1)/setup.tcl \
-		$(wildcard constraints/$(1).*) FORCE
+		$(wildcard flow/$(1)/eco_clock.tcl) $(wildcard constraints/$(1).*) FORCE
 	$$(stamp)
 build/$(1)/5_2_eco.odb: build/$(1)/5_2_eco.inputs
 	$$(call run_openroad,$(1),flow/lib/eco.tcl,5_2_eco)

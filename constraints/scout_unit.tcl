@@ -4,8 +4,10 @@
 set ring_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup 28 [get_clocks {core_clk ring_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+set setup_uncertainty 28
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {core_clk ring_clk}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -65,6 +67,11 @@ set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+if {!$scan_shift} {
+    # In functional mode scan_en holds every scan flop on its data input, so no setup path from a scan input is
+    # real there. The flat timing script shows that each one ends on a scan input pin held so; shift mode times them.
+    set_false_path -setup -from [concat $core_scan_in [get_ports {scan_in[17]}]]
+}
 set ring_scan_budget [expr {$scan_share * $ring_period}]
 set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[17]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[17]}]

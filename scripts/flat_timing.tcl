@@ -235,6 +235,34 @@ if {[llength $unannotated] > $unannotated_bound} {
 set text [captured check_setup.rpt { check_setup -verbose -no_clock -unconstrained_endpoints -loops }]
 if {[string trim $text] ne ""} { failure "check_setup: [first_line $text]" }
 
+# Scan inputs in functional mode
+# The constraints take setup from the scan inputs out of functional mode, where scan_en is held low. Hold from them
+# stays timed and has the same ends, each of which must be a scan flop's SI pin with its SE at 0 by case analysis.
+# FLAT_FREE_SCAN_EN=1 leaves scan_en free, which must fail here.
+if {$mode eq "func"} {
+    if {[setting FLAT_FREE_SCAN_EN 0]} { unset_case_analysis [get_ports scan_en] }
+    set scan_ports [get_ports -quiet scan_in*]
+    if {![llength $scan_ports]} { failure "no scan input ports" }
+    set held 0
+    foreach end [find_timing_paths -path_delay min -from $scan_ports -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        if {[get_property $pin is_port]} {
+            failure "a scan input path ends at the port $name"
+            continue
+        }
+        set enable [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SE]
+        if {[get_property $pin lib_pin_name] ne "SI" || ![llength $enable] || [sta::pin_sim_logic_value $enable] ne "0"} {
+            failure "a scan input path ends at $name, which is no scan input held by SE at 0"
+            continue
+        }
+        incr held
+    }
+    note "scan inputs reach $held ends, each a scan flop's SI pin with SE at 0"
+    if {!$held} { failure "no path from the scan inputs" }
+}
+
 # Whole design
 foreach {side check} {max setup min hold} {
     set worst [sta::worst_slack_cmd $side]

@@ -243,3 +243,55 @@ proc report_clock_leads {clock_pins leads} {
     }
     if {$short > 0} { error "clock: $short macro clock pins lead their registers by more than 10 ps less than wanted" }
 }
+
+proc sequential {master} {
+    foreach pattern {*DFF* SDF* DHL* DLL*} { if {[string match $pattern $master]} { return 1 } }
+    return 0
+}
+
+# A register is at a port when logic alone joins it to a port of the top or to a pin of a slice or macro; the sign-off
+# counts the slices' and macros' pins as ports of this level too. The scan enable, held by case analysis in both
+# modes, and the clocks and supplies are no such paths.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set stack {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [$bterm getName] eq $::scan_enable} continue
+        lappend stack [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [concat $::black_boxes $::macros]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            if {[$iterm isOutputSignal]} { lappend stack [list $net forward] }
+            if {[$iterm isInputSignal]} { lappend stack [list $net backward] }
+        }
+    }
+    set names {}
+    set seen {}
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net direction
+        set stack [lreplace $stack end end]
+        if {[dict exists $seen [$net getName],$direction]} continue
+        dict set seen [$net getName],$direction 1
+        foreach iterm [$net getITerms] {
+            if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+            if {[sequential $master]} {
+                dict set names [$inst getName] 1
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] in {CLOCK POWER GROUND}} continue
+                if {$direction eq "forward" && [$other isOutputSignal]} { lappend stack [list $next forward] }
+                if {$direction eq "backward" && [$other isInputSignal]} { lappend stack [list $next backward] }
+            }
+        }
+    }
+    return $names
+}

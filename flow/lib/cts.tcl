@@ -20,6 +20,11 @@ repair_design
 repair_timing -setup -repair_tns 100 -verbose {*}$setup_repair_options
 repair_design
 repair_timing -hold -hold_margin 10 -verbose
+if {[info commands finish_clock_tree] ne ""} {
+    finish_clock_tree
+    repair_timing -setup -repair_tns 100 -verbose {*}$setup_repair_options
+    repair_timing -hold -hold_margin 10 -verbose
+}
 # The builder may put a buffer inside a macro's outline; its nearest free site can be a macro's height away.
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose

@@ -10,6 +10,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 extract_corners $build/5_2_eco_before.spef
 report_stage eco_before
+set clock_edits 0
+if {[file exists flow/$design/eco_clock.tcl]} { source flow/$design/eco_clock.tcl }
 
 # The hold repair leaves endpoints whose net also feeds a setup-critical load, such as a port that both a hop register
 # and a decoder read. Each such endpoint gets a buffer of its own, which the next repair can pad.
@@ -41,7 +43,7 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before the ECO" $setu
 
 # Extraction drops the router's patches from the database, so a database that needs no repair is taken over as
 # it was routed, and a repaired one is saved before it is extracted again.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && !$clock_edits} {
     file copy -force $build/5_2_eco_before.spef $build/5_2_eco.spef
     file copy -force $build/[dict get $stage_files route] $build/[dict get $stage_files eco].part
     file rename -force $build/[dict get $stage_files eco].part $build/[dict get $stage_files eco]

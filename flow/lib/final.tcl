@@ -4,6 +4,8 @@ source flow/lib/checks.tcl
 source flow/lib/extract.tcl
 # The routed database after its timing ECO, or the stage named in STEP
 set stage_files [dict replace $stage_files route [expr {$::env(STEP) eq "" ? "5_2_eco.odb" : $::env(STEP)}]]
+# The final report times the database as the sign-off does, without the flow's margins.
+set flow_margins 0
 open_stage route
 
 # The hand-off files first, since extraction drops the router's patches from the database.

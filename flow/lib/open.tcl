@@ -37,9 +37,22 @@ proc read_constraints {} {
     read_sdc constraints/$::design.func.sdc
     unset_case_analysis [get_ports $::scan_enable]
     set_max_delay [expr {4 * $::clock_period}] -from [get_ports $::scan_enable]
+    # A hardened block's timing model has no on-chip variation on its inner arcs, so the flow times the paths into
+    # each instance against a setup uncertainty raised by block_setup_margin at its clock pin. The final report and
+    # the views go without it, as the sign-off does.
+    if {[info exists ::block_setup_margin] && $::flow_margins} {
+        foreach block $::black_boxes {
+            foreach cell [get_cells -quiet -filter "ref_name == $block" *] {
+                set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::block_setup_margin}] \
+                    [get_pins [get_full_name $cell]/[dict get $::early_clock_pins $block]]
+            }
+        }
+    }
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
 }
+
+set flow_margins 1
 
 # From the clock tree on, the constraints count port budgets from the built tree.
 proc open_stage {stage} {

@@ -126,7 +126,7 @@ proc tap_distance {points x y} {
 # both corners. arrival_script gives the registers' arrival at a corner for the pin as connected. The delay behind
 # the pin is measured once on the nearest net, the nets are ranked by the arrivals that it predicts, and the best
 # few are tried.
-proc hang_on_tree {iterm taps reach wanted_slow wanted_fast arrival_script} {
+proc hang_on_tree {iterm taps reach wanted_slow wanted_fast arrival_script {tries 6}} {
     lassign [inst_centre [$iterm getInst]] x y
     set near {}
     foreach tap $taps {
@@ -149,7 +149,7 @@ proc hang_on_tree {iterm taps reach wanted_slow wanted_fast arrival_script} {
         lappend ranked [list $net $miss]
     }
     set best ""
-    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 5] {
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]] {
         $iterm connect [lindex $candidate 0]
         estimate_parasitics -placement
         set slow [expr {[{*}$arrival_script slow] - $wanted_slow}]
@@ -240,9 +240,9 @@ proc delay_register_tree {clock_port feeds delay_cell} {
 }
 
 # Delay cells in front of a pin until it meets the wanted arrivals on average
-proc trim_with_delays {iterm arrival_script wanted_slow wanted_fast delay_cell} {
+proc trim_with_delays {iterm arrival_script wanted_slow wanted_fast delay_cell {tag ""}} {
     set block [ord::get_db_block]
-    set name [[$iterm getInst] getName]
+    set name [[$iterm getInst] getName]$tag
     set delays 0
     while 1 {
         lassign [arrival_miss $arrival_script $wanted_slow $wanted_fast] slow fast
@@ -268,7 +268,12 @@ proc block_arrival {pin insertion corner} {
     return [expr {[pin_arrival $pin max $corner] + [dict get $insertion $corner]}]
 }
 
-set gates [clone_clock_gates 24 32 ICGx4_ASAP7_75t_R]
+# Registers at the level's ports
+set port_register_names [port_registers]
+puts "clock: [dict size $port_register_names] registers at the ports of the top, the slices and the macros"
+
+# Clones of 32 registers on an ICGx4 gave 75 ps of clock slew at TT, over the limit of 60; 16 halve the load.
+set gates [clone_clock_gates 24 16 ICGx4_ASAP7_75t_R]
 set gate_clocks [lmap gate $gates {
     set iterm [$gate findITerm CLK]
     $iterm disconnect
@@ -296,19 +301,9 @@ estimate_parasitics -placement
 # clock wires at 40 um instead (repair_clock_nets) added 170 ps to the register tree at SS. A register on a port
 # path gets no such buffer, since its delay broke the port skew limit on a lone flop; it moves to the nearest leaf
 # net of its own clock's tree instead.
-proc port_registers {} {
-    set names {}
-    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-            [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-        if {[get_property $pin is_port]} continue
-        dict set names [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    return $names
-}
-
 proc split_far_sinks {span buffer} {
     set span [dbu $span]
-    set port_registers [port_registers]
+    set port_registers $::port_register_names
     set leaves {}
     set candidates {}
     foreach net [[ord::get_db_block] getNets] {
@@ -390,6 +385,136 @@ proc split_far_sinks {span buffer} {
 split_far_sinks 30 BUFx8_ASAP7_75t_L
 estimate_parasitics -placement
 
+# Leaves of the register tree
+# The builder balances the tree's levels, not its arrivals: a leaf that it placed 100 um from its parent ran 60 ps
+# after the tree's mean at SS and 50 at FF, and the port registers on it broke the port skew limit (47 ps). Each
+# tree net that serves port registers, and whose registers miss the tree's mean arrival by more than tolerance ps at
+# either corner, is hung again by its driver's input on the tree net that brings them closest at both corners.
+proc pins_arrival {pins corner} { return [mean_arrival $pins $corner] }
+
+proc driver_arrivals {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        return [list [pin_arrival $pin max slow] [pin_arrival $pin max fast]]
+    }
+    return {}
+}
+
+# Each pass predicts a leaf's arrival on another net from the delay behind its present one and moves the leaves that
+# gain more than 8 ps, the worst first and at most two onto one net, since the load they add slows that net. The tree
+# is then timed again, and each move that left its leaf further out is undone.
+proc balance_port_leaves {clock_port tolerance reach passes} {
+    set port_registers $::port_register_names
+    set moved 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set registers [register_clock_pins $clock_port]
+        set wanted_slow [mean_arrival $registers slow]
+        set wanted_fast [mean_arrival $registers fast]
+        set taps [tree_taps $clock_port]
+
+        # Only nets of the tree's upper levels take a leaf, since a leaf hung on another leaf that moved later
+        # formed chains of six leaves.
+        set upper [lmap tap $taps {
+            if {[regexp {^(clkbuf_leaf|far_sink_buffer)_} [[[lindex $tap 0] getFirstDriverInst] getName]]} continue
+            set tap
+        }]
+        set leaves {}
+        set worst 0.0
+        set checked 0
+        foreach tap $taps {
+            set net [lindex $tap 0]
+            set pins {}
+            set ports 0
+            set fed [list $net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend fed [[$inst findITerm Y] getNet]
+                    continue
+                }
+                if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && ![string match ICG* $master]} {
+                    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    if {[dict exists $port_registers [$inst getName]]} { incr ports }
+                }
+            }
+            if {!$ports || ![llength $pins]} continue
+            incr checked
+            set slow [expr {[mean_arrival $pins slow] - $wanted_slow}]
+            set fast [expr {[mean_arrival $pins fast] - $wanted_fast}]
+            set miss [expr {max(abs($slow), abs($fast))}]
+            set worst [expr {max($worst, $miss)}]
+            if {$miss > $tolerance} { lappend leaves [list $net $slow $fast $miss $fed] }
+        }
+        set moves {}
+        set taken {}
+        foreach leaf [lsort -real -decreasing -index 3 $leaves] {
+            lassign $leaf net slow fast miss fed
+            set driver [$net getFirstDriverInst]
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set parent [driver_arrivals [$input getNet]]
+            if {![llength $parent]} continue
+            set behind_slow [expr {$slow + $wanted_slow - [lindex $parent 0]}]
+            set behind_fast [expr {$fast + $wanted_fast - [lindex $parent 1]}]
+            lassign [inst_centre $driver] x y
+            set best ""
+            foreach candidate $upper {
+                lassign $candidate candidate_net tap_slow tap_fast points
+                if {$candidate_net in $fed || [tap_distance $points $x $y] > [dbu $reach]} continue
+                if {[dict exists $taken [$candidate_net getName]] && [dict get $taken [$candidate_net getName]] >= 2} continue
+                set predicted [expr {max(abs($tap_slow + $behind_slow - $wanted_slow), \
+                    abs($tap_fast + $behind_fast - $wanted_fast))}]
+                if {$best eq "" || $predicted < [lindex $best 1]} { set best [list $candidate_net $predicted] }
+            }
+            if {$best eq "" || [lindex $best 1] > $miss - 8 || [lindex $best 0] eq [$input getNet]} continue
+            lappend moves [list $input [lindex $best 0] [$input getNet] $net $miss]
+            dict incr taken [[lindex $best 0] getName]
+        }
+        foreach move $moves {
+            lassign $move input net
+            $input disconnect
+            $input connect $net
+        }
+        estimate_parasitics -placement
+        set undone 0
+        foreach move $moves {
+            lassign $move input net old leaf miss
+            set pins [lmap iterm [$leaf getITerms] {
+                if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }]
+            set after [expr {max(abs([mean_arrival $pins slow] - $wanted_slow), abs([mean_arrival $pins fast] - $wanted_fast))}]
+            if {$after < $miss} continue
+            $input disconnect
+            $input connect $old
+            incr undone
+        }
+        if {$undone} { estimate_parasitics -placement }
+        incr moved [expr {[llength $moves] - $undone}]
+        puts [format "clock: balancing pass %d, %d of %d port leaves moved and %d of them back, the worst %.1f ps from the mean before" \
+            $pass [llength $moves] $checked $undone $worst]
+        if {[llength $moves] == $undone} break
+    }
+    # A tree buffer left without loads goes, and so does one that then drives only such a buffer.
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    puts "clock: $moved leaf moves, $removed tree buffers left unloaded removed"
+}
 # Gates and slices on the tree
 # Both aim at the mean arrival of the register tree. A slice's registers follow its clock pin by the routed
 # insertion delay of its timing model at that corner.
@@ -410,6 +535,7 @@ puts [format "clock: slice insertion delay %.1f ps at SS, %.1f ps at FF" [dict g
     [dict get $insertion fast]]
 set block [ord::get_db_block]
 set fed {}
+set slice_clocks {}
 foreach iterm $block_clocks {
     set name [[$iterm getInst] getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clock_buffer]
@@ -422,6 +548,7 @@ foreach iterm $block_clocks {
     $iterm connect $net
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
     set script [list block_arrival $pin $insertion]
+    lappend slice_clocks [list [$buffer findITerm A] $script]
     lassign [hang_on_tree [$buffer findITerm A] $taps 120 $wanted_slow $wanted_fast $script] slow fast
     if {min($slow, $fast) > 15} {
         feed_from_root [$buffer findITerm A] core_clk $macro_clock_delay
@@ -445,15 +572,41 @@ estimate_parasitics -placement
 # (the crossing number, orbit and start) ran 550 um to slice 3 with a 1 ns transition. Each slice pin of such a net
 # gets a buffer just south of it once the slices hang on the tree, so that the hanging still sees the registers
 # that launch into the slice, and the repairs that follow see only standard-cell loads.
+#
+# The slice's model gives each input one setup and one hold time, taken at the ideal transition of the views'
+# session, while 909 of the 1,428 slice inputs were driven over long wires at 30 to 270 ps of transition: flat
+# timing put the slice's first gates 50 ps later than the model did on the scan input of slice 3. A slice input
+# whose driver stands farther than slice_pin_reach um from the pin therefore gets a small buffer just south of it
+# too, so that every slice input switches about as fast as the model assumes.
 set slice_input_buffer BUFx4_ASAP7_75t_L
+set slice_pin_buffer BUFx2_ASAP7_75t_L
+set slice_pin_reach 12.0
 set slice_input_buffers 0
+set slice_pin_buffers 0
 set broadcast_nets {}
 foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
     set slice_pins {}
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && ![$net isSpecial]} {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
             lappend slice_pins $iterm
         }
+    }
+    if {[llength $slice_pins] == 1} {
+        set iterm [lindex $slice_pins 0]
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [expr {[microns [$box yMin]] - 2.0}]
+        set driver [$net getFirstDriverInst]
+        if {$driver ne "NULL" && $driver ne ""} {
+            lassign [inst_centre $driver] driver_x driver_y
+            if {abs([microns $driver_x] - $x) + abs([microns $driver_y] - $y) <= $slice_pin_reach} continue
+        }
+        insert_buffer -net [$net getName] \
+            -load_pins [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] \
+            -buffer_cell $slice_pin_buffer -location [list $x $y] -buffer_name slice_pin_buffer -net_name slice_pin
+        incr slice_pin_buffers
+        continue
     }
     if {[llength $slice_pins] < 2} continue
     set loads {}
@@ -471,7 +624,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
     lappend broadcast_nets [list $net $loads $y]
 }
-puts "clock: $slice_input_buffers buffers at slice pins of nets that feed several slices"
+puts "clock: $slice_input_buffers buffers at slice pins of nets that feed several slices, $slice_pin_buffers at\
+    slice pins of single long nets"
 
 # Broadcast trunks
 # Each such net then runs as a trunk 2 um below the slice buffers, with a repeater every broadcast_spacing um of
@@ -531,3 +685,31 @@ estimate_parasitics -placement
 
 # The other nets into the slices and the long nets of the top
 repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
+
+# Last edits, once the repairs have placed their buffers
+# The repairs and the legalisation that follow the tree moved its leaves' arrivals by up to 100 ps, so the port
+# leaves are balanced again, the gates hung again where their registers miss the mean by more than 20 ps, and a
+# slice whose registers now run early gets delay cells in front of its clock buffer.
+proc finish_clock_tree {} {
+    estimate_parasitics -placement
+    balance_port_leaves core_clk 15 80 8
+    estimate_parasitics -placement
+    set registers [register_clock_pins core_clk]
+    set wanted_slow [mean_arrival $registers slow]
+    set wanted_fast [mean_arrival $registers fast]
+    puts [format "clock: register tree mean arrival %.1f ps at SS, %.1f ps at FF after the repairs" $wanted_slow \
+        $wanted_fast]
+    foreach iterm $::gate_clocks {
+        set script [list gated_arrival [$iterm getInst]]
+        lassign [arrival_miss $script $wanted_slow $wanted_fast] slow fast
+        if {max(abs($slow), abs($fast)) <= 20} continue
+        $iterm disconnect
+        hang_on_tree $iterm [tree_taps core_clk] 60 $wanted_slow $wanted_fast $script
+    }
+    foreach slice $::slice_clocks {
+        lassign $slice iterm script
+        trim_with_delays $iterm $script $wanted_slow $wanted_fast $::macro_clock_delay _final
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}

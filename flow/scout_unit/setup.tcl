@@ -62,6 +62,11 @@ set min_layer M2
 set max_layer M7
 set min_clock_layer M4
 
+# The slice's timing model carries no on-chip variation on its inner arcs: flat timing put 5% of the slice's
+# clock insertion and inner data delay, about 20 ps at SS, on paths into a slice. The flow times those paths against
+# this much more setup uncertainty at each slice's clock pin (read_constraints).
+set block_setup_margin 25
+
 # Timing ECO
 # The slice's timing model carries no on-chip variation on its inner arcs, which flat timing puts at 11 ps of hold
 # on a path into a slice at FF, so the top repairs hold to 15 ps.
