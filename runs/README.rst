@@ -1112,3 +1112,68 @@ against the slice's model, whose inner arcs carry no on-chip variation; the
 sign-off of the top passed them. The ECO revision (flat-eco-3, slice-eco-signoff-2
 with the ECO top's sign-off parasitics) gives -38.0 ps and +2.3 ps alike. The
 clock report of this run is in the specification's table of boundary skew.
+
+unit-cts-5 to unit-cts-8: the top's tree balanced at its port registers
+-----------------------------------------------------------------------
+
+Four runs of the top's clock stage from unit-route-4's placement, toward the
+two clocks misses of unit-signoff-3. The bank gate is now cloned for every 16
+registers (32 gave 75 ps of clock slew at TT), and the registers at the ports
+are found by a walk of the netlist that counts the slices' and macros' pins as
+ports, as the sign-off does (1,437 registers, the sign-off's 1,149 among them).
+unit-cts-5 stopped in OpenSTA's fan-in search, which the slice model's supply
+pins crash.
+
+unit-cts-6 balanced the port leaves one at a time before the gates and slices
+were hung. The repairs and the legalisation after it moved the leaves again,
+and at the end of the stage the port registers spread from -50 to +108 ps
+about the mean at SS (estimates). Its worst setup, -104.5 ps, was the scan
+input of slice 3 in functional mode, now with a buffer at the slice pin and
+the new 25 ps margin at the slice's clock pin::
+
+    -53.0 1204.8   clock uncertainty
+    ...
+    -104.5   slack (VIOLATED)
+
+Setup from the scan inputs in functional mode is a false path now: scan_en
+holds every scan flop on its data input there. The flat timing script checks
+the claim on every hold path from the scan inputs, which has the setup paths'
+ends: in flat-3's data all 18 ends are SI pins whose SE is at 0 by case
+analysis, and with scan_en left free (``FLAT_FREE_SCAN_EN=1``) the check fails
+on each of them::
+
+    flat func SS: scan inputs reach 18 ends, each a scan flop's SI pin with SE at 0
+    flat func SS: FAIL a scan input path ends at u_slice0/wc_valid_reg/SI, which is no scan input held by SE at 0
+
+unit-cts-7 balanced the leaves after the repairs, still one at a time, and let
+a leaf hang on another leaf. Leaves that moved later dragged the leaves hung
+on them, which formed chains of six leaves and a spread of -38 to +147 ps; we
+stopped it. unit-cts-8 moves leaves only onto the tree's upper levels, in
+passes that predict each move from the delay behind the present net, take at
+most two leaves onto one net, and undo each move that left its leaf further
+out. On unit-cts-6's tree the passes took the worst leaf from 146 to 38 ps in
+44 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port registers about the mean, SS (estimate)
+     - setup, with the flow's margins
+     - hold
+   * - unit-cts-6
+     - -50 to +108 ps
+     - -104.5 ps
+     - +9.9 ps
+   * - unit-cts-7
+     - -38 to +147 ps
+     - stopped
+     -
+   * - unit-cts-8
+     - -50 to +28 ps
+     - +14.1 ps
+     - +9.9 ps
+
+The slices' clock pins also get delay cells after the repairs where their
+registers run early; at unit-cts-8 they stand within 14 ps of the mean at SS
+and 21 ps at FF.

@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 extract_corners $build/5_2_eco_before.spef
 report_stage eco_before
 set clock_edits 0
+set clock_cells {}
 if {[file exists flow/$design/eco_clock.tcl]} { source flow/$design/eco_clock.tcl }
 
 # The hold repair leaves endpoints whose net also feeds a setup-critical load, such as a port that both a hop register
@@ -53,10 +54,20 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && !$clock_edit
 remove_fillers
 global_route -start_incremental
 
+# The clock edits came before the incremental route began, so their nets are joined again to mark them for it.
+foreach name $clock_cells {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Cells of the routed database stay where they are; only new and resized cells are legalised.
 set routed_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $clock_cells} continue
     dict set routed_masters [$inst getName] [[$inst getMaster] getName]
     $inst setPlacementStatus LOCKED
 }

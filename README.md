@@ -86,8 +86,17 @@ The port-trace comparison runs two workloads on the original and the final RTL
 of both revisions: the sustained one, and one that runs short of link and index
 credits across two orbit boundaries without lapping the index reader. A lap is
 where the index link now differs from the original on purpose, and no trace
-compares it. The ECO revision's bench changes the pT-zero rule only while no
-record is under way, so a change in mid-record is specified but not tested.
+compares it. The ECO revision's bench also switches the pT-zero rule inside
+records at every beat position, on and off, in one slice and in several: the
+interface gives the beat from which the new value holds, the model follows it,
+and a model that moves it by one beat either way fails the run. The switching
+cases run at the end of the `pt_zero` run, since the sign-off takes at most
+twelve runs a bench; `+test=pt_zero_switch` runs them alone. While that test
+was written, the last frame of a block that it queued reached the pins as an
+idle frame on the five blocks looked at, for no cause found in the bench's
+driver. The test ends its blocks with idle frames. If the same happens in other
+tests, a beat would be lost unseen, since the model and the RTL take the same
+inputs.
 
 Known limits of the layout and the flow:
 
