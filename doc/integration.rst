@@ -121,7 +121,10 @@ In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and every clock gate
 is open. The scan flops (SDFHx1) have only an inverted output, so a chain
 inverts every other bit; the shift check (``scripts/scan_shift.sh``) knows this.
 Chains 0 to 15 run from the west edge to the slices, so in functional mode the
-scan ports have a nominal 2% of the period and are held by the tester.
+scan ports have a nominal 2% of the period and are held by the tester. There,
+setup from the scan inputs is a false path, since ``scan_en`` at 0 holds every
+scan flop on its data input; hold from them stays timed. The flat timing script
+checks that every path from a scan input ends on such a flop.
 
 Timing models
 -------------

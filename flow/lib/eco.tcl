@@ -54,14 +54,22 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && !$clock_edit
 remove_fillers
 global_route -start_incremental
 
-# The clock edits came before the incremental route began, so their nets are joined again to mark them for it.
+# The clock edits came before the incremental route began, which routes only the nets that it saw change or
+# appear; their new nets are therefore made again, and each cell's input joined again to its net.
 foreach name $clock_cells {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        $iterm disconnect
-        $iterm connect $net
-    }
+    set inst [[ord::get_db_block] findInst $name]
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $feed
+    set net [[$inst findITerm Y] getNet]
+    set net_name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    $net setSigType CLOCK
+    foreach iterm $iterms { $iterm connect $net }
 }
 
 # Cells of the routed database stay where they are; only new and resized cells are legalised.

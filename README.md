@@ -20,35 +20,41 @@ database of unit-route-4 in runs/.*
 
 ## Status
 
-The slice and its ECO revision are signed off: `signoff run` gives
-`SIGNOFF PASS scout_slice` (run slice-signoff-5, flow of commit e667209) and
-`SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-2, flow of commit b178980). The
-slices' runs predate the one RTL change since, in the top's index reader,
-which their designs read with the top's bench, so they must be run again on an
-unchanged layout. The top is not signed off, so the unit as a whole is not. Its
-complete sign-off run (unit-signoff-3, flow of commits up to 28a15b8) passes 27
-checks, slack, electrical, IR drop, DRC, LVS and all function checks among
-them. It fails clocks, on port skew and on clock slew at the clock gates'
-clones, and levels, because the slice's run is stale. The ECO
-revision's top was not signed off in this round. Flat timing across both levels
-passes hold everywhere and misses setup by 37.9 ps into slice 3 at SS. The
-figures come from the runs named in [runs/README.rst](runs/README.rst); those
-that rest on the buffer and index macros' typical-only views are estimates.
+The slice and its ECO revision are signed off on the present RTL and
+benches: `signoff run` gives `SIGNOFF PASS scout_slice` (run slice-signoff-6,
+28 checks) and `SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-3, 29
+checks), both on the layouts of slice-signoff-5 and slice-eco-signoff-2. The
+top is not signed off, so the unit as a whole is not. Its latest complete
+sign-off (unit-signoff-3, layout unit-route-4) passes 27 checks, slack,
+electrical, IR drop, DRC, LVS and all function checks among them, and fails
+clocks, on port skew and on clock slew at the clock gates' clones. A new tree
+for those two misses (clones of 16 registers, port leaves balanced after the
+repairs) routed clean in unit-route-5 with its port registers within -47 to
++45 ps of the mean by the flow's extraction, but the timing ECO stage stopped
+at its extraction on unrouted nets of its own clock edits, so that layout has
+no final database and no sign-off yet (see the record). The ECO revision's top
+was not signed off. Flat timing (flat-3, on unit-route-4) passes hold
+everywhere and misses setup by 37.9 ps into slice 3 at SS; the scan input path
+behind that figure is now a functional-mode false path, checked in flat timing,
+and the rest is the model's missing OCV and input transition, which the new
+layout buffers and margins for. The figures come from the runs named in
+[runs/README.rst](runs/README.rst) at commit b797fd2 and later; those that rest
+on the buffer and index macros' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +11.0 ps (SS), hold +2.5 ps (FF), 17,018 endpoints | slice-signoff-5 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, before the index reader change; to be run again on the same layout | slice-signoff-5 | met, stale |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL | slice-signoff-6 | met |
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
 | top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-4 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-2 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks, with the rule switched inside records in the bench; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-3 | met |
 | top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 27 passed: slack (setup and hold at SS, TT and FF), electrical, DRC, LVS, routing, IR and every function check pass; clocks and levels fail | unit-route-4, unit-signoff-3 | open |
 | top setup and hold, sign-off | no negative slack | setup +11.8 ps (SS), hold +5.2 ps (FF), both modes, 12,922 endpoints; the flow's final report gave the same | unit-signoff-3 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port skew 76.3 ps at SS at slice_data[57]_reg (limit 47.2, 97 of 1,070 port registers over); slew 75.2 ps at TT at 128 registers behind the bank gate's clones | unit-signoff-3 | open |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port skew 76.3 ps at SS at slice_data[57]_reg (limit 47.2, 97 of 1,070 port registers over); slew 75.2 ps at TT at 128 registers behind the bank gate's clones of 32. The new tree: -47 to +45 ps by the flow's extraction, clones of 16, not signed off | unit-signoff-3, unit-route-5 | open |
 | top IR drop | at most 2% | 14.0 mV, 1.998% (estimate; own replay before the run 1.97% VDD, 1.75% VSS) | unit-signoff-3, ir-probe-2 | met |
-| ECO revision of the top | signed off around the revised slice | not signed off in this round: its run stopped on the machine's memory beside the base top's after 10 checks had passed (frozen among them); it shares the base top's layout | unit-eco-signoff-3 | open |
+| ECO revision of the top | signed off around the revised slice | not signed off: its last run (unit-eco-signoff-3) stopped on the machine's memory beside the base top's after 10 checks had passed; it shares the base top's layout, which is being replaced | unit-eco-signoff-3 | open |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | hold met everywhere (+2.5 ps at FF, +11.5 ps at SS); setup -37.9 ps at SS into slice 3 on 5 endpoints (scan_in[12] in func mode, the orbit broadcast at -7.4 ps); the ECO revision alike (-38.0 ps) | flat-3, flat-eco-3 | open |
 | flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal on unit-route-4's | corr-1, unit-signoff-3 | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
@@ -102,8 +108,13 @@ Known limits of the layout and the flow:
 
 - The slice's timing model carries no on-chip variation on its inner arcs
   (OpenSTA's `write_timing_model` ignores derates), worth about 11 ps of hold
-  on a path into a slice at FF. The top repairs hold to 15 ps for it, and flat
-  timing is the check of the boundary. The unit's own model has the same
+  and 20 ps of setup on a path into a slice. Its setup and hold times are
+  single values taken at an ideal input transition, while 909 of the 1,428
+  slice inputs switched at 30 to 270 ps on unit-route-4. The top's flow
+  therefore buffers every slice input driven from more than 12 um away, times
+  paths into the slices with 25 ps more setup uncertainty and repairs hold to
+  15 ps; the sign-off reads the model as it is, and flat timing is the check
+  of the boundary. The unit's own model has the same
   limit, and `make model-check` fails on it (trigger inputs up to 51 ps
   optimistic at SS).
 - The ECO revision's slice was routed again in full by its ECO stage, so its
@@ -113,6 +124,10 @@ Known limits of the layout and the flow:
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins.
 - `make views` has run only on copies of an earlier database, not end to end.
+- The ECO revision's slice is not a local reroute: its ECO stage routed every
+  signal net again, and no attempt at a local route was made in this round.
+- The timing ECO stage's delay cells in front of early port leaves, as
+  committed, were tried through global routing only (unit-route-5).
 
 ## Layout of the repository
 
