@@ -30,9 +30,11 @@ electrical, IR drop, DRC, LVS and all function checks among them, and fails
 clocks, on port skew and on clock slew at the clock gates' clones. A new tree
 for those two misses (clones of 16 registers, port leaves balanced after the
 repairs) routed clean in unit-route-5 with its port registers within -47 to
-+45 ps of the mean by the flow's extraction, but the timing ECO stage stopped
-at its extraction on unrouted nets of its own clock edits, so that layout has
-no final database and no sign-off yet (see the record). The ECO revision's top
++45 ps of the mean by the flow's extraction. Its timing ECO stage, after two
+attempts that stopped on unrouted nets of its own clock edits, went through
+with setup +15.6 ps, hold +3.3 ps and port registers at -36 to +44 ps (flow's
+figures), but the layout was not taken to GDS or signed off in this round (see
+the record). The ECO revision's top
 was not signed off. Flat timing (flat-3, on unit-route-4) passes hold
 everywhere and misses setup by 37.9 ps into slice 3 at SS; the scan input path
 behind that figure is now a functional-mode false path, checked in flat timing,
@@ -126,8 +128,8 @@ Known limits of the layout and the flow:
 - `make views` has run only on copies of an earlier database, not end to end.
 - The ECO revision's slice is not a local reroute: its ECO stage routed every
   signal net again, and no attempt at a local route was made in this round.
-- The timing ECO stage's delay cells in front of early port leaves, as
-  committed, were tried through global routing only (unit-route-5).
+- The timing ECO stage's delay cells in front of early port leaves went
+  through routing and extraction once (unit-route-5), with no sign-off yet.
 
 ## Layout of the repository
 
