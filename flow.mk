@@ -140,16 +140,18 @@ $(SLICE_VIEWS) &: build/scout_slice/views.inputs
 	$(call run_openroad,scout_slice,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=$(SLICE_VIEW_STAGE))
 slice-views: $(SLICE_VIEWS)
 
-# Views of the unit for the chip, likewise from its final database, on the slices' own models
-UNIT_VIEWS := $(foreach view,scout_unit.lef scout_unit_slow.lib scout_unit_typical.lib scout_unit_fast.lib,\
-	build/scout_unit/views/$(view))
+# Views of the unit for the chip, likewise from its final database, on the slices' own models. The unit's models
+# carry its sign-off's derates and come with early models for hold; the slice's stay as the top's flow and sign-off
+# have read them.
+UNIT_VIEWS := $(foreach view,scout_unit.lef scout_unit_slow.lib scout_unit_typical.lib scout_unit_fast.lib \
+	scout_unit_slow_early.lib scout_unit_typical_early.lib scout_unit_fast_early.lib,build/scout_unit/views/$(view))
 build/scout_unit/views.inputs: build/scout_unit/6_final.odb $(SLICE_VIEWS) $(FLOW_LIB) flow/lib/views.tcl \
-		flow/scout_unit/setup.tcl constraints/scout_unit.tcl FORCE
+		flow/lib/model_derates.tcl flow/scout_unit/setup.tcl constraints/scout_unit.tcl FORCE
 	$(stamp)
 $(UNIT_VIEWS) &: build/scout_unit/views.inputs
-	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final)
-	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final)
-	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final)
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final MODEL_DERATES=1)
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final MODEL_DERATES=1)
+	$(call run_openroad,scout_unit,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final MODEL_DERATES=1)
 unit-views: $(UNIT_VIEWS)
 
 # Hand-off constraints of each mode and the netlist of a block, from its final database and the extraction that its
@@ -269,21 +271,23 @@ eco-unit: $(ECO_UNIT)/6_final.gds
 # Views of the ECO revision's unit, on the revised slice's models
 THREADS_scout_unit_eco := $(THREADS_scout_unit)
 ECO_UNIT_VIEWS := $(foreach view,scout_unit_eco.lef scout_unit_eco_slow.lib scout_unit_eco_typical.lib \
-	scout_unit_eco_fast.lib,$(ECO_UNIT)/views/$(view))
+	scout_unit_eco_fast.lib scout_unit_eco_slow_early.lib scout_unit_eco_typical_early.lib \
+	scout_unit_eco_fast_early.lib,$(ECO_UNIT)/views/$(view))
 $(ECO_UNIT)/views.inputs: $(ECO_UNIT)/6_final.odb $(ECO_SLICE_VIEWS) $(FLOW_LIB) flow/lib/views.tcl \
-		flow/scout_unit/setup.tcl flow/scout_unit_eco/setup.tcl constraints/scout_unit.tcl \
-		constraints/scout_unit_eco.tcl FORCE
+		flow/lib/model_derates.tcl flow/scout_unit/setup.tcl flow/scout_unit_eco/setup.tcl \
+		constraints/scout_unit.tcl constraints/scout_unit_eco.tcl FORCE
 	$(stamp)
 $(ECO_UNIT_VIEWS) &: $(ECO_UNIT)/views.inputs
-	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final)
-	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final)
-	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final)
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_slow,slow VIEW_STAGE=final MODEL_DERATES=1)
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_typical,typical VIEW_STAGE=final MODEL_DERATES=1)
+	$(call run_openroad,scout_unit_eco,flow/lib/views.tcl,views_fast,fast VIEW_STAGE=final MODEL_DERATES=1)
 
 $(eval $(call block_modes,scout_slice_eco,$(ECO_SLICE_VIEWS)))
 $(eval $(call block_modes,scout_unit_eco,$(ECO_UNIT_VIEWS)))
 
-# The files that each block hands off
-handoff_files = build/$(1)/6_final.gds $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
-	$(1)_func.sdc $(1)_shift.sdc,build/$(1)/views/$(view))
+# The files that each block hands off; the units' early models go with them
+early_models = $(if $(filter scout_unit scout_unit_eco,$(1)),$(foreach corner,slow typical fast,$(1)_$(corner)_early.lib))
+handoff_files = build/$(1)/6_final.gds $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib \
+	$(call early_models,$(1)) $(1).v $(1)_func.sdc $(1)_shift.sdc,build/$(1)/views/$(view))
 
 .PHONY: unit-views

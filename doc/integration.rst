@@ -133,11 +133,68 @@ The slice's Liberty models (SS, TT and FF, one corner a session) are written
 from its routed database with its extracted parasitics and no driving cell. Their
 arcs carry no on-chip variation: on a path into a slice at FF, flat timing
 found 11 ps less hold margin than the model gave, so the top repairs hold to
-15 ps, and flat timing across both levels is the check of the boundary. The
-unit's own models (``make views``) are written the same way and have the same
-limit: read in place of the unit, they give the trigger inputs up to 51 ps more
-setup slack at SS than the unit's own timing, so chip integration should keep
-that margin on the unit's ports or time the unit's netlist with its SPEF.
+15 ps, and flat timing across both levels is the check of the boundary.
+
+The unit's models (``make views``) are written the same way, and each corner
+has two: the late model ``scout_unit_<corner>.lib`` for setup and the early
+model ``scout_unit_<corner>_early.lib`` for hold. Both must be read, the late
+one for the maximum and the early one for the minimum delays:
+
+.. code-block:: tcl
+
+   read_liberty -max scout_unit_slow.lib
+   read_liberty -min scout_unit_slow_early.lib
+
+Their setup and hold times carry the unit's own on-chip variation, the 5% on
+every cell and net and the 10% on the index memories that its sign-off uses.
+Their clock-to-output delays are nominal, of the longest path to each output in
+the late model and of the shortest in the early one, so that the chip derates
+them as it derates any cell's arcs.
+
+OpenSTA's ``write_timing_model`` gives neither. It leaves out the derates, and
+it writes one clock-to-output delay for both checks. So the session that writes
+the model (``flow/lib/model_derates.tcl``) also times every port of the unit
+with and without the derates, and each table is moved as follows, for a rising
+and a falling input or output apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - moved by
+   * - setup time of an input
+     - (r - d) without the derates less (r - d) with them, where d is the delay
+       of the port's worst setup path from the pin to its register and r the
+       path's required time there
+   * - hold time of an input
+     - (d - r) without the derates less (d - r) with them, on the port's worst
+       hold path
+   * - clock-to-output delay, late model
+     - the nominal arrival of the longest path at the output, less the table's
+       value at the output's load
+   * - clock-to-output delay, early model
+     - the nominal arrival of the shortest path, less the same value
+
+With one derate of 5%, a setup or hold time grows by 5% of the delay from the
+pin plus 5% of the clock's insertion at the register, about 40 ps on the
+trigger inputs at SS. An output's load is the constraints' 10 fF (4 fF on the
+scan outputs) plus the model pin's own capacitance, which is the unit's wire
+behind the pin, and the tables keep the slope over the load that
+``write_timing_model`` gave them.
+
+The setup and hold times are single values at an ideal transition at the pin.
+The unit's functional constraints drive every input from a BUFx4 and each clock
+from a BUFx8, and behind those drivers the unit's own timing has up to 7.1 ps
+less setup slack at SS than its models give (4.5 ps at FF), and up to 5.1 ps
+more hold slack. At an ideal transition on both sides, the two agree within
+0.1 ps at every port. ``make model-check`` compares each port group's worst
+slack on the models with the unit's own on its netlist and SPEF, at SS and FF,
+and allows 8 ps at SS and 5 ps at FF for the drivers. Chip integration should
+keep 8 ps of setup margin at SS (5 ps at FF) on the unit's inputs, more behind
+a driver weaker than a BUFx4, or time the unit's netlist with its SPEF. The late
+model read alone gives the outputs up to 37 ps more hold slack than the unit
+has. The clock pins' insertion delays (the min and max clock tree paths) stay
+nominal.
 
 ECO revision
 ------------

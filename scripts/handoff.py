@@ -56,6 +56,9 @@ def main():
         entries.append((cell, "netlist", None, os.path.join(views, design + ".v"), cell + ".v"))
         for corner in CORNERS:
             entries.append((cell, "liberty", corner, os.path.join(views, f"{design}_{corner}.lib"), f"{cell}_{corner}.lib"))
+            if cell == "scout_unit":
+                entries.append((cell, "liberty_early", corner, os.path.join(views, f"{design}_{corner}_early.lib"),
+                                f"{cell}_{corner}_early.lib"))
             entries.append((cell, "spef", corner, os.path.join(views, f"{design}_{corner}.spef"), f"{cell}_{corner}.spef"))
         for mode in MODES:
             entries.append((cell, "sdc", mode, os.path.join(views, f"{design}_{mode}.sdc"), f"{cell}_{mode}.sdc"))
@@ -77,11 +80,14 @@ def main():
         shutil.copyfile(source, os.path.join(part, name))
         entry = {"file": name, "sha256": sha256(os.path.join(part, name)), "cell": cell, "kind": kind,
                  "source": source, "database": databases[cell]["database"], "stage": "final"}
-        if kind in ("liberty", "spef"):
+        if kind in ("liberty", "liberty_early", "spef"):
             entry["corner"] = CORNERS[variant]
         if kind == "sdc":
             entry["mode"] = variant
-        if kind == "liberty" and cell == "scout_unit":
+        # The unit's models are read in pairs, the late one for setup and the early one for hold.
+        if kind in ("liberty", "liberty_early") and cell == "scout_unit":
+            entry["kind"] = "liberty"
+            entry["analysis"] = "min" if kind == "liberty_early" else "max"
             entry["reads"] = f"scout_slice_{variant}.lib"
         files.append(entry)
 

@@ -12,8 +12,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 views=$(realpath -m "${1:-$root/build/handoff/base}")
 reports=$(realpath -m "${2:-$root/build/model_check/$(basename "$views")}")
 command -v sta >/dev/null || fail "sta is not installed"
-for file in scout_unit.v scout_unit_slow.lib scout_unit_fast.lib scout_unit_slow.spef scout_unit_fast.spef \
-  scout_slice_slow.lib scout_slice_fast.lib; do
+for file in scout_unit.v scout_unit_slow.lib scout_unit_fast.lib scout_unit_slow_early.lib scout_unit_fast_early.lib \
+  scout_unit_slow.spef scout_unit_fast.spef scout_slice_slow.lib scout_slice_fast.lib; do
   [ -s "$views/$file" ] || fail "missing or empty input $views/$file"
 done
 rm -rf "${reports:?}"

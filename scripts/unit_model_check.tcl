@@ -10,10 +10,13 @@ set role [setting CHECK_ROLE unit]
 set corner [setting CHECK_CORNER SS]
 set views [file normalize [setting CHECK_VIEWS $root/build/handoff/base]]
 set reports [file normalize [setting CHECK_REPORTS $root/build/model_check/base]]/$corner
-# A group's worst slack on the model may differ from the unit's by 10 ps, a third of the setup uncertainty. Timed
-# without derates on either side, the model's setup slacks keep within 6 ps of the unit's, while the faults that
-# this check is for, such as the 45 ps of insertion delay that the slice's models once lost, are several times that.
-set margin [setting CHECK_MARGIN 10]
+# A group's worst slack on the model may differ from the unit's by 8 ps at SS and 5 ps at FF. With both sides at an
+# ideal input transition every port agrees within 0.1 ps (model-check-3). The margin is for the drivers of the
+# functional constraints, a BUFx4 at each input and a BUFx8 at each clock: the model's setup and hold times are
+# scalars at an ideal transition, and behind the drivers the unit's slack moves by up to 7.1 ps more than the
+# model's at SS and 4.5 ps at FF. A model without the derates reads the trigger inputs 40 to 46 ps optimistic at SS,
+# and one without its early model the outputs' hold up to 37 ps (model-check-1, model-check-4).
+set margin [setting CHECK_MARGIN [dict get {SS 8 FF 5} $corner]]
 set library [dict get {SS slow FF fast} $corner]
 file mkdir $reports
 
@@ -48,7 +51,9 @@ if {$role eq "unit"} {
     link_design scout_unit
     read_spef $parasitics
 } else {
-    read_liberty [input_file $views/scout_unit_$library.lib]
+    # The late model gives the setup checks and the early one the hold checks, as the integration notes ask.
+    read_liberty -max [input_file $views/scout_unit_$library.lib]
+    read_liberty -min [input_file $views/scout_unit_${library}_early.lib]
     # The wrapper takes its ports from the unit's netlist, so that a pin missing from the model fails the link.
     set names {}
     set declarations {}
@@ -70,7 +75,8 @@ if {$role eq "unit"} {
     close $stream
     read_verilog $reports/wrapper.v
     if {![link_design -no_black_boxes scout_unit_wrapper]} { error "the wrapper does not link to the model" }
-    note "wrapper of [llength $names] ports around [get_property [get_cells u_unit] ref_name] from [file tail $views]/scout_unit_$library.lib"
+    note [format "wrapper of %d ports around %s from %s/scout_unit_%s.lib and its early model" [llength $names] \
+        [get_property [get_cells u_unit] ref_name] [file tail $views] $library]
 }
 
 # Constraints
@@ -90,8 +96,8 @@ cd $reports
 rename ::sta::all_registers {}
 rename ::sta::unit_all_registers ::sta::all_registers
 
-# The unit's derates stay on. On the model they reach the clock-to-output arcs, as the chip's own derates would, but
-# not the setup and hold arcs, which write_timing_model computes without any derate.
+# The unit's derates stay on. On the model they reach the clock-to-output delays, as the chip's own derates would;
+# its setup and hold times carry the unit's derates already.
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 set_operating_conditions -analysis_type on_chip_variation
 # The SDC's arrival queries froze each net's reduced model before the loads were set.
@@ -173,6 +179,8 @@ dict for {name sides} $slacks {
     regsub {^(trig|link)\d} $group {\1*} group
     foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
+        # A check that neither side times, such as setup from the scan inputs in functional mode, is left out.
+        if {![dict exists $sides $side unit] && ![dict exists $sides $side model]} continue
         if {![dict exists $sides $side unit] || ![dict exists $sides $side model]} {
             lappend failures "$name $check timed on one side only"
             continue

@@ -30,7 +30,13 @@ if {$stage in {route final}} {
 } else {
     estimate_parasitics -placement
 }
-write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib.part
+# write_timing_model leaves out the derates. Made with MODEL_DERATES=1, the model takes them into its setup and hold
+# times, and an early model with the outputs' shortest paths goes with it.
+if {[info exists ::env(MODEL_DERATES)] && $::env(MODEL_DERATES)} {
+    source flow/lib/model_derates.tcl
+} else {
+    write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib.part
+}
 file rename -force $build/views/${design}_$corner.lib.part $build/views/${design}_$corner.lib
 
 # The abstract once, from the slow session. A band kept for the level above loses its blockage first, so that the

@@ -116,16 +116,22 @@ Known limits of the layout and the flow:
   therefore buffers every slice input driven from more than 12 um away, times
   paths into the slices with 25 ps more setup uncertainty and repairs hold to
   15 ps; the sign-off reads the model as it is, and flat timing is the check
-  of the boundary. The unit's own model has the same
-  limit, and `make model-check` fails on it (trigger inputs up to 51 ps
-  optimistic at SS).
+  of the boundary. The unit's own models take its derates into their setup
+  and hold times and come with early models for hold at the outputs; read in
+  place of the unit they give each port group's worst slack within 6.6 ps of
+  the unit's own at SS and 3.9 ps at FF (model-check-2, on copies of the
+  top's final database after unit-route-5), the rest being the drivers'
+  input transition, which their single-valued setup and hold times leave
+  out.
 - The ECO revision's slice was routed again in full by its ECO stage, so its
   abstract and parasitics differ from the base slice's everywhere; the ECO
   top keeps the base top's routing, since a reroute of the nets at the slices
   did not converge, and the blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins.
-- `make views` has run only on copies of an earlier database, not end to end.
+- `make views` and `make model-check` have run only on copies of the
+  databases, not end to end, and the ECO revision's unit models have not been
+  written with the derates.
 - The ECO revision's slice is not a local reroute: its ECO stage routed every
   signal net again, and no attempt at a local route was made in this round.
 - The timing ECO stage's delay cells in front of early port leaves went
@@ -164,7 +170,7 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `make signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations, then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
 | `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
-| `make model-check` | the unit's timing model read in place of the unit, against the unit's own port slack at SS and FF |
+| `make model-check` | the unit's late and early timing models read in place of the unit, against the unit's own port slack at SS and FF, within 8 ps at SS and 5 ps at FF |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that
 `.ci/run` and a release start empty.
