@@ -204,7 +204,7 @@ $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/1_synth.inputs
 	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco_netlist.tcl,1_synth)
 
 $(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl flow/scout_slice/eco_logic.tcl \
-		$(FLOW_LIB) $(ECO_SETUP) \
+		$(FLOW_LIB) flow/lib/extract.tcl $(ECO_SETUP) \
 		$(wildcard constraints/scout_slice.*) $(wildcard constraints/scout_slice_eco.*) FORCE
 	$(stamp)
 $(ECO_SLICE)/5_2_eco.odb: $(ECO_SLICE)/5_2_eco.inputs

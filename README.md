@@ -119,15 +119,16 @@ Known limits of the layout and the flow:
   of the boundary. The unit's own model has the same
   limit, and `make model-check` fails on it (trigger inputs up to 51 ps
   optimistic at SS).
-- The ECO revision's slice was routed again in full by its ECO stage, so its
-  abstract and parasitics differ from the base slice's everywhere; the ECO
-  top keeps the base top's routing, since a reroute of the nets at the slices
-  did not converge, and the blockages over the slices keep the two apart.
+- The ECO revision's delivered slice (slice-eco-2) was routed again in full by
+  its ECO stage, so its abstract and parasitics differ from the base slice's
+  everywhere. The stage now routes only the nets that the ECO touches and the
+  neighbours that the router moves (slice-eco-route-local-3), but the final,
+  views and sign-off stages have not yet run on that database. The ECO top
+  keeps the base top's routing, since a reroute of the nets at the slices did
+  not converge, and the blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins.
 - `make views` has run only on copies of an earlier database, not end to end.
-- The ECO revision's slice is not a local reroute: its ECO stage routed every
-  signal net again, and no attempt at a local route was made in this round.
 - The timing ECO stage's delay cells in front of early port leaves went
   through routing and extraction once (unit-route-5), with no sign-off yet.
 
