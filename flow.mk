@@ -195,7 +195,7 @@ ci-place: build/scout_slice/3_1_place_gp.odb
 
 # ECO revision of the slice: the pT-zero rule, mapped by hand onto the signed-off database. The same edits on the
 # synthesised netlist give the reference of its equivalence check; the patched RTL (eco/eco.mk) is its bench's.
-THREADS_scout_slice_eco := 8
+THREADS_scout_slice_eco := 4
 ECO_SLICE := build/scout_slice_eco
 ECO_SETUP := flow/scout_slice/setup.tcl flow/scout_slice_eco/setup.tcl
 

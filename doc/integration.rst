@@ -56,15 +56,37 @@ that mean.
      - mean arrival at the top's registers, SS
      - mean arrival, FF
    * - ``core_clk``
-     - 578.9 ps (spread 120.9 ps)
-     - 369.3 ps (spread 96.4 ps)
+     - 593.6 ps (spread 111.0 ps)
+     - 377.2 ps (spread 83.4 ps)
    * - ``ring_clk``
-     - 195.7 ps
-     - 129.3 ps
+     - 181.4 ps
+     - 121.9 ps
 
 These are the latest arrivals from the pin with the 5% late derate, from flat
-timing of run unit-route-4 (flat-3); the slices' registers lie within 57 ps of
-the ``core_clk`` mean at SS and 29 ps at FF.
+timing of the layout of unit-route-5 (flat-4). The registers at the ports lie
+within 43.9 ps of the ``core_clk`` mean at SS and 38.0 ps at FF. Each slice's
+registers arrive later than the top's registers that drive its inputs, by the
+boundary skew below. Both levels' timing accounts for it, and the chip sees
+none of it at the unit's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - boundary skew, SS
+     - boundary skew, FF
+   * - ``u_slice0``
+     - +50.6 ps
+     - +23.9 ps
+   * - ``u_slice1``
+     - +70.9 ps
+     - +30.2 ps
+   * - ``u_slice2``
+     - +19.8 ps
+     - +8.8 ps
+   * - ``u_slice3``
+     - +59.9 ps
+     - +62.1 ps
 
 Resets and start-up
 -------------------
