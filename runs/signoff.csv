@@ -25,13 +25,13 @@ scout_slice_eco,die_area_um2,11730
 scout_slice_eco,eco_cells_added_or_moved,45
 scout_slice_eco,excepted_endpoints,0
 scout_slice_eco,exceptions,1
-scout_slice_eco,hold_slack_ns,0.002268
+scout_slice_eco,hold_slack_ns,0.002534
 scout_slice_eco,period_ns,0.943
-scout_slice_eco,power_mw,65.447
-scout_slice_eco,setup_slack_ns,0.001455
+scout_slice_eco,power_mw,65.4457
+scout_slice_eco,setup_slack_ns,0.00208
 scout_slice_eco,synth_cells,16586
 scout_slice_eco,timed_endpoints,17022
-scout_slice_eco,wire_length_um,159591
+scout_slice_eco,wire_length_um,159586
 scout_unit,bench_cycles,16491
 scout_unit,bench_sustained_from_ns,488
 scout_unit,bench_sustained_slots_per_crossing,44
