@@ -250,7 +250,10 @@ first version sent a marker after every gap beat.
        credits, so ``IDX_CREDITS`` of 1 would never send the first marker.
      - low
      - Stated in the interface, with ``IDX_CREDITS`` at least 2.
-     - none; no test loads a single credit
+     - ``+test=index_one_credit``, run at the end of ``index_credits``. With
+       ``IDX_CREDITS`` of 1 the link sends gap beats alone for three short
+       orbits, and one more credit lets the marker go. The link then runs on
+       two credits across orbit boundaries and gaps. Closed.
    * - G4
      - A flag for the orbit having moved since the last marker duplicated
        ``marker_pending`` one cycle late and needed an argument about write
@@ -276,6 +279,10 @@ first version sent a marker after every gap beat.
      - No test reaches a resume at bx 0 followed by its marker, or a reset with
        a gap or marker pending.
      - low
-     - Open; the reviewer's own runs showed both right, but they are not in
-       the bench.
-     - none
+     - Both cases added to the bench.
+     - ``+test=index_reset``, run at the end of ``index_credits``, resets
+       the core with a gap beat pending and no credit, with the resume
+       marker pending behind a gap beat, and with the marker of orbit 0
+       waiting on one credit. The index receiver places the stream after
+       each reset. In ``+test=index_one_credit`` the reader resumes at bx 0
+       of orbit 7, and that orbit's marker follows once. Closed.

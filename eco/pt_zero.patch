@@ -401,7 +401,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
    bit finished = 0;
    realtime time_limit = 1.0e6;
  
-@@ -219,6 +224,14 @@
+@@ -239,6 +244,14 @@
    int ring_commands = 0;
    logic ready_seen = 0;
  
@@ -416,7 +416,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
    // Sweep outcomes
    int sweep_points = 0;
    int sweep_errors = 0;
-@@ -708,9 +721,26 @@
+@@ -755,9 +768,26 @@
        ring_commands++;
        c = model.credit_of(ring_cmd_addr[7:5], ring_cmd_addr[4:0]);
        if (ring_cmd_write && c != null) c.load_begin();
@@ -443,7 +443,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
    // One command: presented until taken, then answered or dropped
    task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] data, output bit answered);
      host_write = write;
-@@ -818,7 +848,8 @@
+@@ -867,7 +897,8 @@
      bit [63:0] o;
      o = rng.wide();
      o[63] = 1;
@@ -453,7 +453,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      return o;
    endfunction
  
-@@ -994,6 +1025,8 @@
+@@ -1085,6 +1116,8 @@
        "reset_traffic": test_reset_traffic();
        "reset_sweep": test_reset_sweep();
        "random_traffic": test_random();
@@ -462,7 +462,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
        default: fail($sformatf("unknown test %s", test));
      endcase
    endtask
-@@ -1484,7 +1517,7 @@
+@@ -1769,7 +1802,7 @@
      end
      for (int r = REG_START_ERRORS; r <= REG_IDX_GAPS; r++) ring_write(address_of(0, r), rng.next());
      for (int n = 1; n <= 4; n++)
@@ -471,7 +471,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      for (int n = 0; n <= 4; n++) ring_write(address_of(n, REG_SCRATCH), rng.next());
      read_all_registers();
  
-@@ -1495,7 +1528,6 @@
+@@ -1780,7 +1813,6 @@
      for (int n = 1; n <= 4; n++) begin
        ring_write(address_of(n, REG_ID), rng.next());
        ring_write(address_of(n, REG_BUFFER_FILL), rng.next());
@@ -479,7 +479,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
      end
      read_all_registers();
  
-@@ -1874,4 +1906,287 @@
+@@ -2159,4 +2191,285 @@
      expect_at_least("packets", packets_checked(), 30);
    endtask
  
@@ -642,7 +642,7 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
 +    first = rule_take_cycle + RULE_FIRST + RULE_HOP * k;
 +    from = (position > 0) ? position - 1 : 0;
 +    at = int'(first - rule_take_cycle) - 1 - (position - from);
-+    block_of(block, at + beats - from + 4);
++    block_of(block, at + beats - from);
 +    if (open) begin
 +      put_start(block, at, -1);
 +      put_others(block, at, targets);
@@ -671,8 +671,6 @@ diff -ruN a/tb/scout_unit_tb.sv b/tb/scout_unit_tb.sv
 +    sparse = beats == 1 && rng.chance(50);
 +
 +    // start and the beats ahead of the switch
-+    // The block ends in idle frames. The last frame of a block pushed from this task was seen to reach
-+    // the pins as an idle frame, so no beat is placed there.
 +    open = 1;
 +    if (position >= 2) begin
 +      block_of(block, (position > 4) ? position : 4);

@@ -134,10 +134,28 @@ module scout_unit_tb;
   frame_t frames[$];
   frame_t hold_frame = '0;
   longint frames_from = 0;
+  longint drives = 0;
   int plan_bx = ORBIT_CROSSINGS - 1;
   int spacing_step = 0;
   int spacing_turn = 0;
   int traffic_epoch = 0;
+
+  // Frames as queued, for the check at the pins
+  // A frame is due at the pins from the first drive after it was queued, so
+  // a block queued at a falling edge is due at that edge only if it was queued
+  // ahead of the drive.
+  typedef struct {
+    frame_t frame;
+    longint drives;
+    longint cycle;
+    int place;
+    int length;
+  } queued_frame_t;
+
+  queued_frame_t queued[$];
+  longint frames_queued = 0;
+  longint frames_at_pins = 0;
+  longint frames_dropped = 0;
 
   // Receivers: link k at index k, the index link at INDEX
   receiver_c receiver[5];
@@ -168,6 +186,8 @@ module scout_unit_tb;
   int resumed_entries = 0;
   int later_resumes = 0;
   int saturated_resumes = 0;
+  int zero_resumes = 0;
+  bit opening_gaps = 0;
   bit [7:0] planned_byte[longint];
 
   // Stored bit errors in the index macros
@@ -314,8 +334,10 @@ module scout_unit_tb;
              model.errors_checked, ring_commands);
     $display("of the packets: %0d run words and %0d truncated headers; %0d crossings lost; %0d crossings near a space limit settled by their index entry",
              runs, truncated, lost, near);
-    $display("index receiver: %0d entries placed, %0d of them after a gap beat; %0d gap beats, %0d resumes in a later orbit at a bx other than 0, %0d of them after a skipped count of %0d",
-             received_entries, resumed_entries, received_gaps, later_resumes, saturated_resumes, GAP_LIMIT);
+    $display("index receiver: %0d entries placed, %0d of them after a gap beat; %0d gap beats, %0d resumes in a later orbit at a bx other than 0, %0d of them after a skipped count of %0d, %0d at bx 0",
+             received_entries, resumed_entries, received_gaps, later_resumes, saturated_resumes, GAP_LIMIT, zero_resumes);
+    $display("trigger pins: %0d frames queued, %0d of them reached the pins as queued, %0d dropped by core resets, %0d still queued",
+             frames_queued, frames_at_pins, frames_dropped, queued.size());
     if (reason != "") $display("stopped: %s", reason);
     if (errors == 0 && reason == "") $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -334,9 +356,12 @@ module scout_unit_tb;
       core_fall = cycle - 1;
       model.reset(core_fall);
       frames.delete();
+      frames_dropped += queued.size();
+      queued.delete();
       traffic_epoch++;
       for (int k = 0; k < 5; k++) receiver[k].empty();
       receive_reset();
+      planned_byte.delete();
     end else if (core_rst_n && core_held) begin
       core_held = 0;
       core_rise = cycle - 1;
@@ -347,6 +372,7 @@ module scout_unit_tb;
     model.advance(cycle);
     check_idle_links();
     drive_inputs();
+    drives++;
     if (errors >= error_limit) finish_bench("failure limit reached");
   endfunction
 
@@ -458,7 +484,10 @@ module scout_unit_tb;
   // the marker or entry that follows it. A missing marker places the entries in
   // the wrong orbit. The crossing that the model expects tells
   // whether each entry was placed right, and the slice 0 byte planned for that
-  // orbit and bx is checked without the model.
+  // orbit and bx is checked without the model. After a core reset the stream
+  // opens with the marker of orbit 0. Gap beats may come ahead of it only where
+  // a run sets opening_gaps, because the writer laps the reader there before
+  // the marker can leave.
   function automatic void receive_reset();
     receive_state = RECEIVE_ANY;
     receive_aligned = 0;
@@ -491,6 +520,11 @@ module scout_unit_tb;
           if (gap_saturated) saturated_resumes++;
           $display("index receiver cycle %0d: resume at orbit %0d bx %0d after the entry of orbit %0d bx %0d, %0d skipped",
                    cycle, data, gap_resume_bx, entry_orbit, entry_bx, gap_skipped);
+        end
+        if (receive_opened && data > receive_orbit && gap_resume_bx == 0) begin
+          zero_resumes++;
+          $display("index receiver cycle %0d: resume at bx 0 of orbit %0d after the marker of orbit %0d, %0d skipped",
+                   cycle, data, receive_orbit, gap_skipped);
         end
         receive_bx = gap_resume_bx;
       end else begin
@@ -547,6 +581,8 @@ module scout_unit_tb;
     end else if (data[7:5] == GAP_TYPE) begin
       if (data[19:8] >= ORBIT_CROSSINGS)
         fail($sformatf("index receiver cycle %0d: %s resumes outside the orbit", cycle, beat));
+      if (!receive_opened && !opening_gaps)
+        fail($sformatf("index receiver cycle %0d: %s ahead of the orbit marker that opens the stream", cycle, beat));
       gap_resume_bx = data[19:8];
       gap_skipped = data[31:20];
       if (gap_skipped == GAP_LIMIT) gap_saturated = 1;
@@ -558,11 +594,22 @@ module scout_unit_tb;
     end
   endfunction
 
+  // Take the queued frame and pop it in statements of their own. Verilator
+  // turns an if-else chain of wide assignments into one select that evaluates
+  // every arm, so a pop_front() in that chain ran every cycle, before the size
+  // test, and the last frame of the queue was dropped for an idle one.
   function automatic void drive_inputs();
     frame_t f;
-    if (core_held) f = noise_frame();
-    else if (cycle < frames_from || frames.size() == 0) f = idle_frame();
-    else f = frames.pop_front();
+    bit take;
+    take = !core_held && cycle >= frames_from && frames.size() > 0;
+    if (take) begin
+      f = frames[0];
+      frames.delete(0);
+    end else if (core_held) begin
+      f = noise_frame();
+    end else begin
+      f = idle_frame();
+    end
     trig_bx_start = f.start;
     trig_orbit_start = f.orbit_start;
     trig_valid = f.valid;
@@ -778,12 +825,14 @@ module scout_unit_tb;
     core_rise_time = $realtime;
   endtask
 
-  // Release just after a falling edge, so that the first trigger cycle taken is exactly the 6th after it
+  // Release just after a falling edge, so that the first trigger cycle taken is exactly the 6th after it.
+  // The bench sees the release on the next falling edge, and only then takes blocks again.
   task automatic core_release_aligned();
     @(negedge core_clk);
     #0.01;
     core_reset_release();
     frames_from = cycle + 6;
+    wait (!core_held);
   endtask
 
   task automatic ring_reset_assert();
@@ -879,8 +928,48 @@ module scout_unit_tb;
         else if (!noisy_idle) block[i].data[s] = hold_frame.data[s];
       end
       frames.push_back(block[i]);
+      queue_for_check(block[i], i, block.size());
     end
   endtask
+
+  function automatic void queue_for_check(frame_t f, int place, int length);
+    queued_frame_t q;
+    q.frame = f;
+    q.drives = drives;
+    q.cycle = cycle;
+    q.place = place;
+    q.length = length;
+    queued.push_back(q);
+    frames_queued++;
+  endfunction
+
+  // Trigger pins at the sampling edge against the frames as queued
+  always @(posedge core_clk) check_pins();
+
+  function automatic void check_pins();
+    frame_t pins;
+    queued_frame_t q;
+    bit due;
+    if (finished || core_held) return;
+    pins.start = trig_bx_start;
+    pins.orbit_start = trig_orbit_start;
+    pins.valid = trig_valid;
+    pins.last = trig_last;
+    pins.data = trig_data;
+    due = cycle >= frames_from && queued.size() > 0 && queued[0].drives < drives;
+    if (due) begin
+      q = queued.pop_front();
+      if (pins == q.frame) frames_at_pins++;
+      else
+        fail($sformatf("trigger pins cycle %0d: frame %0d of %0d of the block queued in cycle %0d (start %0d valid %b last %b) arrived as %s",
+                       cycle, q.place + 1, q.length, q.cycle, q.frame.start, q.frame.valid, q.frame.last,
+                       (pins.start || pins.valid != 0) ? $sformatf("start %0d valid %b last %b", pins.start, pins.valid, pins.last)
+                                                       : "an idle frame"));
+    end else if (pins.start || pins.valid != 0 || (!noisy_idle && (pins.orbit_start || pins.last != 0))) begin
+      fail($sformatf("trigger pins cycle %0d: start %0d valid %b last %b with no queued frame due (%0d queued)",
+                     cycle, pins.start, pins.valid, pins.last, queued.size()));
+    end
+  endfunction
 
   task automatic push_crossing(crossing_plan p);
     frame_t block[$];
@@ -989,6 +1078,8 @@ module scout_unit_tb;
       "index_credits": test_index_credits();
       "index_saturation": test_index_saturation();
       "index_resume": test_index_resume();
+      "index_one_credit": test_index_one_credit();
+      "index_reset": test_index_reset();
       "malformed": test_malformed();
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
@@ -1271,10 +1362,14 @@ module scout_unit_tb;
     end
   endtask
 
-  // Held for 1.2 orbits, overtaken from bx 2850 of orbit 0 to the end of orbit 1, so that it resumes at bx 0
-  // with the marker of orbit 1 after the gap beat. Entries from bx 3000 of orbit 1 get stored bit errors.
+  // Held for 1.2 orbits and overtaken from bx 2850 of orbit 0 on. With credits coming back about once a
+  // crossing, the reader resumes early in orbit 1 (bx 42 with seed 4) behind the marker of orbit 1.
+  // Entries from bx 3000 of orbit 1 get stored bit errors. The sign-off bench takes twelve runs at most,
+  // so this run also carries the single-credit and reset cases.
   task automatic test_index_credits();
     index_hold(2850, 2 * ORBIT_CROSSINGS, 60, 2, ORBIT_CROSSINGS, 1, ORBIT_CROSSINGS + 3000);
+    index_one_credit();
+    index_resets();
   endtask
 
   // Held for 2.2 orbits, overtaken 4100 times, so that the skipped count saturates, and resumed at about
@@ -1298,6 +1393,196 @@ module scout_unit_tb;
     if (saturated) expect_at_least("of them with the skipped count saturated", saturated_resumes, 1);
     expect_at_least("entries placed after a gap beat", resumed_entries, 1000);
   endfunction
+
+  // Index link cases in short orbits
+
+  localparam int SHORT_ORBIT = 40;
+  localparam int SLOW_SPACING = 90;
+
+  // Crossings numbered from the last core reset, in orbits of SHORT_ORBIT crossings. Slice 0's count is
+  // planned for each orbit and bx as in index_hold. Crossing slow is followed by a start SLOW_SPACING
+  // cycles later.
+  task automatic short_orbit_traffic(int crossings, int slow = -1);
+    int epoch;
+    epoch = traffic_epoch;
+    for (int c = 0; c < crossings && epoch == traffic_epoch && !core_held; c++) begin
+      crossing_plan p;
+      int orbit_number;
+      int bx;
+      int objects;
+      orbit_number = c / SHORT_ORBIT;
+      bx = c % SHORT_ORBIT;
+      p = new();
+      p.spacing = next_spacing();
+      if (c == slow) p.spacing = SLOW_SPACING;
+      p.orbit_start = (bx == 0);
+      for (int s = 1; s < 4; s++) p.compact(s, rng.chance(50) ? 0 : rng.range(1, 8));
+      objects = 4 * ((bx + 3 * orbit_number) % 6) + 1;
+      p.compact(0, objects);
+      planned_byte[longint'(orbit_number) * ORBIT_CROSSINGS + bx] = {3'b000, 5'((objects + 3) / 4 + 1)};
+      push_crossing(p);
+    end
+  endtask
+
+  // A core reset of the minimum length, then the index link loaded with the given credits
+  task automatic index_restart(int credits);
+    core_reset_assert();
+    #(40.0 + 0.13);
+    @(negedge ring_clk);
+    core_release_aligned();
+    ring_read(address_of(0, REG_IDX_CREDITS));
+    ring_read(address_of(0, REG_IDX_GAPS));
+    receiver[INDEX].depth = credits;
+    receiver[INDEX].hold = 0;
+    receiver[INDEX].budget = -1;
+    load_credits();
+    ring_read(address_of(0, REG_IDX_CREDITS));
+  endtask
+
+  task automatic wait_crossings(int n);
+    while (model.crossings() < n) @(negedge core_clk);
+  endtask
+
+  // IDX_CREDITS loaded with one credit, which the receiver returns after each beat. The marker of
+  // orbit 0 waits for a second credit that never comes, and every lap of the writer sends a gap beat on
+  // the one credit, so the stream carries gap beats alone. One credit more lets the marker go, and the
+  // link then runs on two credits across orbit boundaries. Held from bx 20 of orbit 6 until the writer
+  // has stored the last entry of orbit 7, the reader resumes at bx 0 of orbit 7 behind the gap beat.
+  task automatic index_one_credit();
+    int markers;
+    int entries;
+    int gaps;
+    int resumes;
+    time_limit = $realtime + 200000.0;
+    opening_gaps = 1;
+    index_restart(1);
+    markers = model.markers_checked;
+    entries = model.entries_checked;
+    gaps = model.gaps_checked;
+    resumes = zero_resumes;
+    fork
+      short_orbit_traffic(10 * SHORT_ORBIT, 8 * SHORT_ORBIT);
+    join_none
+
+    // one credit for three orbits
+    wait_crossings(3 * SHORT_ORBIT + 5);
+    ring_read(address_of(0, REG_IDX_CREDITS));
+    ring_read(address_of(0, REG_IDX_GAPS));
+    if (model.markers_checked != markers || model.entries_checked != entries)
+      fail($sformatf("index link on one credit: %0d markers and %0d entries sent", model.markers_checked - markers,
+                     model.entries_checked - entries));
+    expect_at_least("gap beats on one credit", model.gaps_checked - gaps, SHORT_ORBIT);
+
+    // a second credit
+    receiver[INDEX].extra = 1;
+    wait_crossings(6 * SHORT_ORBIT + 20);
+    expect_at_least("orbit markers on two credits", model.markers_checked - markers, 3);
+
+    // held across the end of orbit 7
+    receiver[INDEX].hold = 1;
+    wait_crossings(8 * SHORT_ORBIT + 1);
+    while (cycle < model.open_of[8 * SHORT_ORBIT] + STORE_DELAY + 3) @(negedge core_clk);
+    receiver[INDEX].hold = 0;
+
+    wait_frames();
+    push_flush();
+    drain(8000);
+    opening_gaps = 0;
+    ring_read(address_of(0, REG_IDX_CREDITS));
+    ring_read(address_of(0, REG_IDX_GAPS));
+    expect_at_least("resumes at bx 0 with their marker", zero_resumes - resumes, 1);
+    expect_at_least("index entries on two credits", model.entries_checked - entries, 6 * SHORT_ORBIT);
+  endtask
+
+  // Core resets while the index link is stalled: with a gap beat pending and no credit, with the
+  // marker of the resume orbit pending behind a gap beat that has left, and with the marker of orbit 0
+  // waiting on a single credit. The receiver follows the stream after each reset from its own beats.
+  task automatic index_resets();
+    int markers;
+    int entries;
+    int waited;
+    time_limit = $realtime + 200000.0;
+
+    // gap beat pending
+    index_restart(4);
+    fork
+      short_orbit_traffic(4 * SHORT_ORBIT);
+    join_none
+    wait_crossings(SHORT_ORBIT / 2);
+    receiver[INDEX].hold = 1;
+    waited = 0;
+    while (waited < 4000 && !(model.gap_pending && model.index_credit.count == 0)) begin
+      @(negedge core_clk);
+      model.apply_stores(cycle);
+      waited++;
+    end
+    wait_cycles(rng.range(10, 60));
+    model.apply_stores(cycle);
+    if (!(model.gap_pending && model.index_credit.count == 0))
+      fail($sformatf("cycle %0d: no gap beat pending on a held index link", cycle));
+    $display("cycle %0d: core reset with a gap beat pending (resume bx %0d, %0d skipped)", cycle,
+             model.bx_at(model.position), model.skipped);
+
+    // marker pending behind the gap beat, with one credit of two in hand
+    index_restart(4);
+    fork
+      short_orbit_traffic(4 * SHORT_ORBIT);
+    join_none
+    wait_crossings(SHORT_ORBIT / 2);
+    receiver[INDEX].hold = 1;
+    waited = 0;
+    while (waited < 4000 && !(model.resume_marker && !model.gap_pending && model.index_credit.count == 1)) begin
+      if (model.gap_pending && model.index_credit.count == 0) receiver[INDEX].extra = 2;
+      @(negedge core_clk);
+      model.apply_stores(cycle);
+      waited++;
+    end
+    wait_cycles(2);
+    model.apply_stores(cycle);
+    if (!(model.resume_marker && !model.gap_pending && model.index_credit.count == 1))
+      fail($sformatf("cycle %0d: no marker pending behind a gap beat with one credit in hand", cycle));
+    $display("cycle %0d: core reset with the marker of orbit %0d pending after a gap beat, %0d credit in hand", cycle,
+             model.orbit_at(model.position), model.index_credit.count);
+
+    // marker of orbit 0 on a single credit
+    index_restart(1);
+    fork
+      short_orbit_traffic(2 * SHORT_ORBIT);
+    join_none
+    wait_crossings(SHORT_ORBIT / 2);
+    model.apply_stores(cycle);
+    if (model.position != 0 || model.marker_sent || model.index_credit.count != 1)
+      fail($sformatf("cycle %0d: the marker of orbit 0 is not waiting on one credit", cycle));
+    $display("cycle %0d: core reset with the marker of orbit 0 waiting on one credit", cycle);
+
+    // the stream after the last reset, with a lap of the reader on the way
+    markers = model.markers_checked;
+    entries = model.entries_checked;
+    index_restart(4);
+    fork
+      short_orbit_traffic(4 * SHORT_ORBIT);
+    join_none
+    wait_crossings(SHORT_ORBIT + 5);
+    receiver[INDEX].hold = 1;
+    wait_crossings(2 * SHORT_ORBIT + 10);
+    receiver[INDEX].hold = 0;
+    wait_frames();
+    push_flush();
+    drain(8000);
+    read_all_registers();
+    expect_at_least("orbit markers after the last reset", model.markers_checked - markers, 3);
+    expect_at_least("index entries after the last reset", model.entries_checked - entries, 2 * SHORT_ORBIT);
+  endtask
+
+  task automatic test_index_one_credit();
+    start_unit(1);
+    index_one_credit();
+  endtask
+
+  task automatic test_index_reset();
+    start_unit(1);
+    index_resets();
+  endtask
 
   // Blocks of frames for records that break the rules
   function automatic void block_of(ref frame_t block[$], input int length);

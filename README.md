@@ -87,8 +87,16 @@ After a gap on the index link that resumes in a later orbit than the last orbit
 marker, the marker of that orbit now follows the gap beat (design review, L4,
 and the review of the change, G1 to G7). The bench's index receiver places every
 entry from the stream alone, and the original reader fails three of its runs.
-Two of the change's review findings stay open: no test loads a single index
-credit or resets with a gap pending (G3, G7).
+The `index_credits` run ends with the cases for the last two findings of that
+review (G3, G7), which `+test=index_one_credit` and `+test=index_reset` run
+alone. With `IDX_CREDITS` at 1 the link sends gap beats alone until a second
+credit lets the marker go. A hold across an orbit's end gives a resume at bx 0
+behind its marker, and core resets hit the link with a gap beat pending, with
+a marker pending behind one, and with the first marker waiting on one credit.
+After each reset the receiver finds the stream's opening marker and places the
+entries that follow. Two faults put by hand into copies of the reader (a
+marker sent on one credit, and a pending gap beat kept through a reset) pass
+every run of the earlier bench and fail these cases.
 
 The port-trace comparison runs two workloads on the original and the final RTL
 of both revisions: the sustained one, and one that runs short of link and index
@@ -99,12 +107,26 @@ records at every beat position, on and off, in one slice and in several: the
 interface gives the beat from which the new value holds, the model follows it,
 and a model that moves it by one beat either way fails the run. The switching
 cases run at the end of the `pt_zero` run, since the sign-off takes at most
-twelve runs a bench; `+test=pt_zero_switch` runs them alone. While that test
-was written, the last frame of a block that it queued reached the pins as an
-idle frame on the five blocks looked at, for no cause found in the bench's
-driver. The test ends its blocks with idle frames. If the same happens in other
-tests, a beat would be lost unseen, since the model and the RTL take the same
-inputs.
+twelve runs a bench; `+test=pt_zero_switch` runs them alone.
+
+While the switching test was written, the last frame of a block that it queued
+reached the pins as an idle frame. The cause was the bench's driver as
+Verilator 5.046 compiles it. The if-else chain that picks each cycle's frame
+became one select over the 1,034-bit frame, which evaluates every arm, so the
+queue's `pop_front()` ran every cycle before the queue's size was tested. The
+last frame of the queue was dropped for an idle one whenever the queue ran
+empty, in every test, and frames queued within six cycles after a core reset
+was released were dropped as well. The model and the RTL take the same inputs,
+so no run failed. The driver now pops the queue in a statement of its own, and
+every run checks each frame that the bench queues against the trigger pins at
+their sampling edge. On the old driver that check fails the `malformed`,
+`reset_traffic` and both `random_traffic` runs, where the lost frame differs
+from an idle one, and `pt_zero_switch` once its blocks end on the record's last
+beat again, as they now do. The traffic that `reset_traffic` starts at each
+core reset's release was dropped whole, because the bench still counted the
+core as in reset in that cycle. It is now queued once the bench has seen the
+release, so the first crossing after each of those resets starts in the
+earliest cycle that the bench drives after the release.
 
 Known limits of the layout and the flow:
 
