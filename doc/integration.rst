@@ -224,5 +224,8 @@ ECO revision
 The ECO revision adds the pT-zero rule to each slice: the register
 ``PT_ZERO_RULE`` (slice register 0x08, bit 0, reset 0) makes a slot with a zero
 pT field empty. With the rule off it behaves like the base revision at every
-port. The change added 45 cells to each slice and moved none; the top, its
-floorplan, pins and clock tree are the base revision's.
+port. The change added 45 cells to each slice and moved none, and only the
+nets that it touches were routed again, so the slice's pins and almost all of
+its wires and blockages are the base slice's. The top, its floorplan, pins,
+routing and clock tree are the base revision's, so the unit's abstract, pin
+timing and power grid are the same in both revisions.

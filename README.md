@@ -16,32 +16,31 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of unit-route-4 in runs/.*
+database of unit-route-5 in runs/.*
 
 ## Status
 
-The slice and its ECO revision are signed off on the present RTL and
-benches: `signoff run` gives `SIGNOFF PASS scout_slice` (run slice-signoff-6,
-28 checks) and `SIGNOFF PASS scout_slice_eco` (run slice-eco-signoff-3, 29
-checks), both on the layouts of slice-signoff-5 and slice-eco-signoff-2. The
-top is not signed off, so the unit as a whole is not. Its latest complete
-sign-off (unit-signoff-3, layout unit-route-4) passes 27 checks, slack,
-electrical, IR drop, DRC, LVS and all function checks among them, and fails
-clocks, on port skew and on clock slew at the clock gates' clones. A new tree
-for those two misses (clones of 16 registers, port leaves balanced after the
-repairs) routed clean in unit-route-5 with its port registers within -47 to
-+45 ps of the mean by the flow's extraction. Its timing ECO stage, after two
-attempts that stopped on unrouted nets of its own clock edits, went through
-with setup +15.6 ps, hold +3.3 ps and port registers at -36 to +44 ps (flow's
-figures), but the layout was not taken to GDS or signed off in this round (see
-the record). The ECO revision's top
-was not signed off. Flat timing (flat-3, on unit-route-4) passes hold
-everywhere and misses setup by 37.9 ps into slice 3 at SS; the scan input path
-behind that figure is now a functional-mode false path, checked in flat timing,
-and the rest is the model's missing OCV and input transition, which the new
-layout buffers and margins for. The figures come from the runs named in
-[runs/README.rst](runs/README.rst) at commit b797fd2 and later; those that rest
-on the buffer and index macros' typical-only views are estimates.
+Both levels are signed off in the base revision: `signoff run` gives
+`SIGNOFF PASS scout_slice` (slice-signoff-6, 28 checks) and
+`SIGNOFF PASS scout_unit` (unit-signoff-5, 29 checks). The top's new clock
+tree brought its port registers within 39.7 ps of the mean at SS (limit 47.15)
+and its clock slew to 58.2 ps at TT (limit 60). The ECO revision's slice now
+routes only the nets that the change touches and keeps every other wire of the
+base slice, and it is signed off (`SIGNOFF PASS scout_slice_eco`,
+slice-eco-signoff-4, 29 checks). The ECO revision's top, the base top's layout
+on that slice, passes too (`SIGNOFF PASS scout_unit_eco`, unit-eco-signoff-4,
+30 checks). The four sign-offs ran on the testbench before its driver fix
+(bench-3); the fixed bench passes every run in all four configurations and
+still catches every mutant, but no whole sign-off has run on it.
+
+Flat timing across both levels (flat-4, flat-eco-4) passes setup in both modes
+and misses hold at FF by up to 4.3 ps on 77 endpoints, trigger data into three
+slices, where the slice's timing model reads 10.9 ps more margin than the flat
+netlist. The layouts come from staged runs over several sessions, not from one
+`make signoff` on a clean build, and release 1.0 has not been made. The
+figures come from the runs named in [runs/README.rst](runs/README.rst) at
+commits 65e6796 to 9e806e7; those that rest on the buffer and index macros'
+typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -50,17 +49,18 @@ on the buffer and index macros' typical-only views are estimates.
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-4 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks, with the rule switched inside records in the bench; 45 cells added, 0 moved; setup +1.5 ps, hold +2.3 ps | slice-eco-signoff-3 | met |
-| top routing and whole sign-off | SIGNOFF PASS | routed to GDS with 0 router markers; SIGNOFF FAIL, 27 passed: slack (setup and hold at SS, TT and FF), electrical, DRC, LVS, routing, IR and every function check pass; clocks and levels fail | unit-route-4, unit-signoff-3 | open |
-| top setup and hold, sign-off | no negative slack | setup +11.8 ps (SS), hold +5.2 ps (FF), both modes, 12,922 endpoints; the flow's final report gave the same | unit-signoff-3 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port skew 76.3 ps at SS at slice_data[57]_reg (limit 47.2, 97 of 1,070 port registers over); slew 75.2 ps at TT at 128 registers behind the bank gate's clones of 32. The new tree: -47 to +45 ps by the flow's extraction, clones of 16, not signed off | unit-signoff-3, unit-route-5 | open |
-| top IR drop | at most 2% | 14.0 mV, 1.998% (estimate; own replay before the run 1.97% VDD, 1.75% VSS) | unit-signoff-3, ir-probe-2 | met |
-| ECO revision of the top | signed off around the revised slice | not signed off: its last run (unit-eco-signoff-3) stopped on the machine's memory beside the base top's after 10 checks had passed; it shares the base top's layout, which is being replaced | unit-eco-signoff-3 | open |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | hold met everywhere (+2.5 ps at FF, +11.5 ps at SS); setup -37.9 ps at SS into slice 3 on 5 endpoints (scan_in[12] in func mode, the orbit broadcast at -7.4 ps); the ECO revision alike (-38.0 ps) | flat-3, flat-eco-3 | open |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-5 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; routed locally, 185 nets rerouted by the sign-off's count; setup +2.1 ps, hold +2.5 ps | slice-eco-signoff-4 | met |
+| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 0 router markers; the deck on 400 of 1,998 windows finds nothing beyond the rules that stock blocks break; LVS traced clean | unit-signoff-5 | met |
+| top setup and hold, sign-off | no negative slack | setup +15.6 ps (SS), hold +3.3 ps (FF), both modes, 12,916 endpoints; the flow's final report gave the same | unit-signoff-5 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 39.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-signoff-5 | met |
+| top IR drop | at most 2% | VDD 1.998%, VSS 1.751% (estimate) | unit-signoff-5 | met |
+| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks, on the base top's layout and the locally routed slice | unit-eco-signoff-4 | met |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup met everywhere (+15.6 ps at SS); hold at FF -4.1 ps on 75 endpoints (ECO revision -4.3 ps on 77), trigger data into slices 0, 1 and 3; hold at SS +11.7 ps | flat-4, flat-eco-4 | open |
 | flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal on unit-route-4's | corr-1, unit-signoff-3 | met |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, with the late and early models | views-1 (`make model-check`) | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-signoff-3 | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20, also on the fixed bench | unit-signoff-5, bench-3 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 104,660 leaf cells in the unit (108,313 in flat-2) | slice-route-4, flat-3 | met |
@@ -138,27 +138,34 @@ Known limits of the layout and the flow:
   therefore buffers every slice input driven from more than 12 um away, times
   paths into the slices with 25 ps more setup uncertainty and repairs hold to
   15 ps; the sign-off reads the model as it is, and flat timing is the check
-  of the boundary. The unit's own models take its derates into their setup
-  and hold times and come with early models for hold at the outputs; read in
-  place of the unit they give each port group's worst slack within 6.6 ps of
-  the unit's own at SS and 3.9 ps at FF (model-check-2, on copies of the
-  top's final database after unit-route-5), the rest being the drivers'
-  input transition, which their single-valued setup and hold times leave
-  out.
-- The ECO revision's delivered slice (slice-eco-2) was routed again in full by
-  its ECO stage, so its abstract and parasitics differ from the base slice's
-  everywhere. The stage now routes only the nets that the ECO touches and the
-  neighbours that the router moves (slice-eco-route-local-3), but the final,
-  views and sign-off stages have not yet run on that database. The ECO top
-  keeps the base top's routing, since a reroute of the nets at the slices did
-  not converge, and the blockages over the slices keep the two apart.
+  of the boundary.
+- The ECO revision's slice is routed locally (slice-eco-route-local-4): 130
+  nets routed again, 18 neighbours moved by the router, every other wire the
+  base slice's. While the detailed router runs, the untouched clock trunks go
+  without their double-spacing rule, because the router reads some of their
+  stored vias and segments as breaking it; a scratch check found no changed
+  wire inside the rule's spacing, and nothing in the stage enforces it. The
+  sign-off counts 185 rerouted nets, and the difference from the stage's
+  count was not traced. The ECO top keeps the base top's routing, and the
+  blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
-  model of each slice as one current source at the middle of its M6 pins.
-- `make views` and `make model-check` have run only on copies of the
-  databases, not end to end, and the ECO revision's unit models have not been
-  written with the derates.
-- The timing ECO stage's delay cells in front of early port leaves went
-  through routing and extraction once (unit-route-5), with no sign-off yet.
+  model of each slice as one current source at the middle of its M6 pins. The
+  top's VDD drop is 0.002% inside its limit and its clock slew 1.8 ps inside
+  its limit, so neither the grid nor the ring's clock tree has room for
+  change.
+- Flat timing misses hold at FF by up to 4.3 ps into the slices. The timing
+  ECO stage repaired those paths to its 15 ps margin through the slice's
+  model, which reads 10.9 ps more than the flat netlist there, and its full
+  reroute of the top then took up to 8 ps back. A 10 ps higher hold margin on
+  the paths into the slices, in the ECO stage only, is the planned fix; it was
+  not run in this round.
+- `make views` and `make model-check` ran on the signed-off databases of both
+  revisions (views-1, with make told to hold the layout stages as they were),
+  not from a clean checkout. The unit's late and early models read in place
+  of the unit give each port group's worst slack within 8 ps of the unit's own
+  at SS and 5 ps at FF in both revisions, the largest single port 7.1 ps
+  (trig2_data[21] setup at SS); the rest is the input drivers' transition,
+  which single-valued setup and hold times cannot follow.
 
 ## Layout of the repository
 
