@@ -57,13 +57,13 @@ typical-only views are estimates.
 | top IR drop | at most 2% | VDD 1.998%, VSS 1.751% (estimate) | unit-signoff-5 | met |
 | ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks, on the base top's layout and the locally routed slice | unit-eco-signoff-4 | met |
 | flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup met everywhere (+15.6 ps at SS); hold at FF -4.1 ps on 75 endpoints (ECO revision -4.3 ps on 77), trigger data into slices 0, 1 and 3; hold at SS +11.7 ps | flat-4, flat-eco-4 | open |
-| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal on unit-route-4's | corr-1, unit-signoff-3 | met |
+| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal worst setup and hold on unit-route-5's; port registers 4 ps pessimistic in the flow | corr-1, unit-signoff-5 | met |
 | unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, with the late and early models | views-1 (`make model-check`) | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20, also on the fixed bench | unit-signoff-5, bench-3 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 104,660 leaf cells in the unit (108,313 in flat-2) | slice-route-4, flat-3 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 107,038 leaf cells in the unit | slice-route-4, flat-4 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
