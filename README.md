@@ -39,7 +39,7 @@ slices, where the slice's timing model reads 10.9 ps more margin than the flat
 netlist. The layouts come from staged runs over several sessions, not from one
 `make signoff` on a clean build, and release 1.0 has not been made. The
 figures come from the runs named in [runs/README.rst](runs/README.rst) at
-commits 65e6796 to 9e806e7; those that rest on the buffer and index macros'
+commits 65e6796 to b522a3a; those that rest on the buffer and index macros'
 typical-only views are estimates.
 
 | target | specification | measured | run | state |
