@@ -4,6 +4,8 @@ source flow/lib/checks.tcl
 if {![info exists setup_repair_options]} { set setup_repair_options {} }
 source flow/lib/extract.tcl
 dict set stage_files eco 5_2_eco.odb
+# A block's own hold margin at its clock pin applies here alone (read_constraints).
+if {[info exists eco_block_hold_margin]} { set block_hold_margin $eco_block_hold_margin }
 open_stage route
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer

@@ -38,13 +38,17 @@ proc read_constraints {} {
     unset_case_analysis [get_ports $::scan_enable]
     set_max_delay [expr {4 * $::clock_period}] -from [get_ports $::scan_enable]
     # A hardened block's timing model has no on-chip variation on its inner arcs, so the flow times the paths into
-    # each instance against a setup uncertainty raised by block_setup_margin at its clock pin. The final report and
-    # the views go without it, as the sign-off does.
+    # each instance against a setup uncertainty raised by block_setup_margin at its clock pin, and, where a stage
+    # sets block_hold_margin, a hold uncertainty raised by that much. The final report and the views go without
+    # them, as the sign-off does.
     if {[info exists ::block_setup_margin] && $::flow_margins} {
         foreach block $::black_boxes {
             foreach cell [get_cells -quiet -filter "ref_name == $block" *] {
-                set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::block_setup_margin}] \
-                    [get_pins [get_full_name $cell]/[dict get $::early_clock_pins $block]]
+                set clock_pin [get_pins [get_full_name $cell]/[dict get $::early_clock_pins $block]]
+                set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::block_setup_margin}] $clock_pin
+                if {[info exists ::block_hold_margin]} {
+                    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::block_hold_margin}] $clock_pin
+                }
             }
         }
     }

@@ -69,5 +69,8 @@ set block_setup_margin 25
 
 # Timing ECO
 # The slice's timing model carries no on-chip variation on its inner arcs, which flat timing puts at 11 ps of hold
-# on a path into a slice at FF, so the top repairs hold to 15 ps.
+# on a path into a slice at FF, so the top repairs hold to 15 ps. The full reroute after the repair took up to
+# 8 ps of it back on the trigger data into the slices (flat-4: -4.1 ps at FF, where the model read +6.8), so the
+# paths into each slice's clock pin are repaired 10 ps further.
 set eco_hold_margin 15
+set eco_block_hold_margin 10
