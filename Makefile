@@ -47,17 +47,36 @@ test: bench mutants coverage early check-floorplan fourstate trace-compare
 
 place: place-slice place-unit
 
-# Sign-off: both levels to GDS, the command on each, then the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# Sign-off: both levels to GDS, the command on each configuration, then the project's own checks. Each
+# configuration's run is a target of its own, so that `make -j2 signoff` runs the slices' sign-offs beside the top's
+# flow. A top's run takes about 30 GB, so the two tops' runs go one after the other, and the ECO top's final stage
+# before the base top's run. Every run goes on, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS = "--release --record" makes the release runs. Each run takes SIGNOFF_CORES cores.
 SIGNOFF_RUNS := build/signoff
-signoff: final-slice slice-views final-unit eco-synth eco-slice eco-unit
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 6
+SIGNOFF_CONFIGS := slice_full:$(SLICE_CONFIG) unit_full:$(UNIT_CONFIG) slice_eco:signoff/scout_slice_eco.toml \
+	unit_eco:signoff/scout_unit_eco.toml
+SIGNOFF_STATUS := $(foreach run,$(SIGNOFF_CONFIGS),$(SIGNOFF_RUNS)/$(firstword $(subst :, ,$(run))).status)
+
+# A run's status file holds the command's exit code; its output goes to the log beside it.
+$(SIGNOFF_RUNS)/%.status: FORCE
+	@mkdir -p $(SIGNOFF_RUNS)
+	@config=$(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS)))); echo "signoff: $$config"; \
+	signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
+	echo $$? > $@; tail -n 1 $(SIGNOFF_RUNS)/$*.log
+$(SIGNOFF_RUNS)/slice_full.status: final-slice
+$(SIGNOFF_RUNS)/slice_eco.status: eco-slice
+$(SIGNOFF_RUNS)/unit_full.status: final-unit eco-unit
+$(SIGNOFF_RUNS)/unit_eco.status: eco-unit | $(SIGNOFF_RUNS)/unit_full.status
+
+signoff: $(SIGNOFF_STATUS)
 	@failed=""; \
-	signoff run $(SLICE_CONFIG) --out $(SIGNOFF_RUNS)/slice_full || failed="$$failed slice"; \
-	signoff run $(UNIT_CONFIG) --out $(SIGNOFF_RUNS)/unit_full || failed="$$failed unit"; \
-	signoff run signoff/scout_slice_eco.toml --out $(SIGNOFF_RUNS)/slice_eco || failed="$$failed slice-eco"; \
-	signoff run signoff/scout_unit_eco.toml --out $(SIGNOFF_RUNS)/unit_eco || failed="$$failed unit-eco"; \
+	for run in $(basename $(notdir $(SIGNOFF_STATUS))); do \
+		[ "$$(cat $(SIGNOFF_RUNS)/$$run.status)" = 0 ] || failed="$$failed $$run"; \
+	done; \
 	$(MAKE) --no-print-directory own-checks eco-trace || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: passed"
 
 # The project's checks on the final databases
 own-checks:

@@ -197,7 +197,7 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `bash .ci/run` | the test command of every landing: `make test` from an empty build folder |
 | `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison |
 | `make place` | both levels through detailed placement |
-| `make signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations, then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
+| `make -j2 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS="--release --record"` makes the release runs), then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
 | `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
 | `make model-check` | the unit's late and early timing models read in place of the unit, against the unit's own port slack at SS and FF, within 8 ps at SS and 5 ps at FF |
