@@ -56,15 +56,15 @@ that mean.
      - mean arrival at the top's registers, SS
      - mean arrival, FF
    * - ``core_clk``
-     - 593.6 ps (spread 111.0 ps)
-     - 377.2 ps (spread 83.4 ps)
+     - 593.8 ps (spread 106.6 ps)
+     - 377.3 ps (spread 78.5 ps)
    * - ``ring_clk``
      - 181.4 ps
      - 121.9 ps
 
 These are the latest arrivals from the pin with the 5% late derate, from flat
-timing of the layout of unit-route-5 (flat-4). The registers at the ports lie
-within 43.9 ps of the ``core_clk`` mean at SS and 38.0 ps at FF. Each slice's
+timing of the layout of unit-eco-6 (flat-5). The registers at the ports lie
+within 39.3 ps of the ``core_clk`` mean at SS and 33.3 ps at FF. Each slice's
 registers arrive later than the top's registers that drive its inputs, by the
 boundary skew below. Both levels' timing accounts for it, and the chip sees
 none of it at the unit's ports.
@@ -77,16 +77,16 @@ none of it at the unit's ports.
      - boundary skew, FF
    * - ``u_slice0``
      - +50.6 ps
-     - +23.9 ps
+     - +24.1 ps
    * - ``u_slice1``
-     - +70.9 ps
-     - +30.2 ps
+     - +71.3 ps
+     - +30.7 ps
    * - ``u_slice2``
-     - +19.8 ps
-     - +8.8 ps
+     - +20.5 ps
+     - +9.4 ps
    * - ``u_slice3``
-     - +59.9 ps
-     - +62.1 ps
+     - +60.4 ps
+     - +62.6 ps
 
 Resets and start-up
 -------------------
@@ -154,8 +154,9 @@ Timing models
 The slice's Liberty models (SS, TT and FF, one corner a session) are written
 from its routed database with its extracted parasitics and no driving cell. Their
 arcs carry no on-chip variation: on a path into a slice at FF, flat timing
-found 11 ps less hold margin than the model gave, so the top repairs hold to
-15 ps, and flat timing across both levels is the check of the boundary.
+found 11 ps less hold margin than the model gave, so the top's timing ECO
+repairs hold to 15 ps, and 25 ps on the paths into a slice, and flat timing
+across both levels is the check of the boundary.
 
 The unit's models (``make views``) are written the same way, and each corner
 has two: the late model ``scout_unit_<corner>.lib`` for setup and the early

@@ -48,7 +48,7 @@ counts as an object, so a change to the empty-slot rule touches a few dozen
 cells beside the classifier and leaves the rest of the slice alone.
 
 The fill level, the rotator select and the merge register form a loop of one
-cycle, since a beat arrives every cycle. We keep the fill level one-hot and
+cycle, since a beat arrives every cycle. The fill level is kept one-hot, and
 replicate its register, one copy for each group of about 64 merge flops. Each
 copy computes the same next state from the same inputs, so the select reaches
 its flops without a buffer tree.
@@ -370,7 +370,7 @@ The slice's budgets are the project's own. The input is 45% of the period
 pin, and the slice 491 ps from its pin to S0). The link is 53%, since the top
 adds only the short route from the slice's north edge to its pin. The ring hop
 leaves half the period inside the slices, because it crosses a whole slice on
-unbuffered M6. We split that half as 30% on the input side, where the frame is
+unbuffered M6. That half is split as 30% on the input side, where the frame is
 decoded before the first register, and 20% on the output side, where the
 frame leaves straight from registers: ``ring_in_*`` are 70% and ``ring_out_*``
 80%. The word-count outputs and the reset input are 75%.
