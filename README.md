@@ -16,31 +16,40 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of unit-route-5 in runs/.*
+database of unit-eco-6 in runs/.*
 
 ## Status
 
-Both levels are signed off in the base revision: `signoff run` gives
-`SIGNOFF PASS scout_slice` (slice-signoff-6, 28 checks) and
-`SIGNOFF PASS scout_unit` (unit-signoff-5, 29 checks). The top's new clock
-tree brought its port registers within 39.7 ps of the mean at SS (limit 47.15)
-and its clock slew to 58.2 ps at TT (limit 60). The ECO revision's slice now
-routes only the nets that the change touches and keeps every other wire of the
-base slice, and it is signed off (`SIGNOFF PASS scout_slice_eco`,
-slice-eco-signoff-4, 29 checks). The ECO revision's top, the base top's layout
-on that slice, passes too (`SIGNOFF PASS scout_unit_eco`, unit-eco-signoff-4,
-30 checks). The four sign-offs ran on the testbench before its driver fix
-(bench-3); the fixed bench passes every run in all four configurations and
-still catches every mutant, but no whole sign-off has run on it.
+Both levels are signed off in both revisions: `signoff run` gives
+`SIGNOFF PASS scout_slice` (slice-signoff-6, 28 checks),
+`SIGNOFF PASS scout_unit` (unit-signoff-6, 29 checks),
+`SIGNOFF PASS scout_slice_eco` (slice-eco-signoff-4, 29 checks) and
+`SIGNOFF PASS scout_unit_eco` (unit-eco-signoff-5, 30 checks). The top's port
+registers lie within 35.4 ps of the mean at SS (limit 47.15) and its clock
+slew is 59.1 ps at TT (limit 60). The ECO revision's slice routes only the nets
+that the change touches and keeps every other wire of the base slice; the ECO
+revision's top is the base top's layout on that slice.
 
-Flat timing across both levels (flat-4, flat-eco-4) passes setup in both modes
-and misses hold at FF by up to 4.3 ps on 77 endpoints, trigger data into three
-slices, where the slice's timing model reads 10.9 ps more margin than the flat
-netlist. The layouts come from staged runs over several sessions, not from one
-`make signoff` on a clean build, and release 1.0 has not been made. The
-figures come from the runs named in [runs/README.rst](runs/README.rst) at
-commits 65e6796 to b522a3a; those that rest on the buffer and index macros'
-typical-only views are estimates.
+Flat timing across both levels passes both modes at SS and FF in both
+revisions (flat-5, flat-eco-5): setup +20.7 ps at SS, hold +2.5 ps at FF inside
+the slices and +13.8 ps on the paths into them. The top's timing ECO now
+repairs hold on the paths into each slice 10 ps further than elsewhere, for the
+slice model's missing on-chip variation and for what the ECO's full reroute
+takes back (unit-eco-6). The tops' sign-offs ran on the fixed testbench
+(bench-3); the slices' sign-offs ran before its driver fix, and the fixed bench
+passes every run of all four configurations.
+
+Open: the layouts come from staged runs over several sessions, with make told
+to hold the stages that a change did not reach, not from one `make signoff` on
+a clean build, and release 1.0 has not been made. In series, the flow and the
+four sign-offs take about eight hours on this machine (an estimate from the
+stages' times in the staged runs, and 53 and 92 to 108 minutes for a slice's
+and a top's sign-off); `make -j2
+signoff` now runs the slices' sign-offs beside the top's flow, which leaves
+about six and a half hours, and it has not been run. The figures come from the
+runs named in [runs/README.rst](runs/README.rst) at commits 65e6796 to
+42c26be; those that rest on the buffer and index macros' typical-only views
+are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -49,21 +58,21 @@ typical-only views are estimates.
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-route-5 | met |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-eco-6 | met |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; routed locally, 185 nets rerouted by the sign-off's count; setup +2.1 ps, hold +2.5 ps | slice-eco-signoff-4 | met |
-| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 0 router markers; the deck on 400 of 1,998 windows finds nothing beyond the rules that stock blocks break; LVS traced clean | unit-signoff-5 | met |
-| top setup and hold, sign-off | no negative slack | setup +15.6 ps (SS), hold +3.3 ps (FF), both modes, 12,916 endpoints; the flow's final report gave the same | unit-signoff-5 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 39.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-signoff-5 | met |
-| top IR drop | at most 2% | VDD 1.998%, VSS 1.751% (estimate) | unit-signoff-5 | met |
-| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks, on the base top's layout and the locally routed slice | unit-eco-signoff-4 | met |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup met everywhere (+15.6 ps at SS); hold at FF -4.1 ps on 75 endpoints (ECO revision -4.3 ps on 77), trigger data into slices 0, 1 and 3; hold at SS +11.7 ps | flat-4, flat-eco-4 | open |
-| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal worst setup and hold on unit-route-5's; port registers 4 ps pessimistic in the flow | corr-1, unit-signoff-5 | met |
-| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, with the late and early models | views-1 (`make model-check`) | met |
+| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 0 router markers; the deck on 400 of 1,998 windows finds nothing beyond the rules that stock blocks break; LVS traced clean | unit-signoff-6 | met |
+| top setup and hold, sign-off | no negative slack | setup +20.7 ps (SS), hold +4.9 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +20.7 and +4.3 | unit-signoff-6 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 35.4 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 59.1 ps at TT | unit-signoff-6 | met |
+| top IR drop | at most 2% | VDD 1.998%, VSS 1.751% (estimate) | unit-signoff-6 | met |
+| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks, on the base top's layout and the locally routed slice | unit-eco-signoff-5 | met |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +20.7 ps (SS); hold +2.5 ps (FF) inside the slices, +13.8 ps on the paths into them; the same in the ECO revision | flat-5, flat-eco-5 | met |
+| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal worst setup and hold on unit-route-5's, and within 0.6 ps on unit-eco-6's; port registers 4 ps pessimistic in the flow | corr-1, unit-signoff-5, unit-signoff-6 | met |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, with the late and early models | views-2 (`make model-check`) | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20, also on the fixed bench | unit-signoff-5, bench-3 | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20, on the fixed bench | unit-signoff-6, bench-3 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
 | SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 107,038 leaf cells in the unit | slice-route-4, flat-4 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 107,928 leaf cells in the unit | slice-route-4, flat-5 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
@@ -71,8 +80,8 @@ one change since, in the top's index reader for design review finding L4
 (commit 3c8ce85).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
-and 7,815 in the top, below the estimates at any depth. Every miss is listed
-with its figure and cause in [signoff/pending](signoff/pending). The SDC sets
+and 7,815 in the top, below the estimates at any depth. No target is missed, so
+[signoff/pending](signoff/pending) is empty. The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
@@ -136,8 +145,9 @@ Known limits of the layout and the flow:
   single values taken at an ideal input transition, while 909 of the 1,428
   slice inputs switched at 30 to 270 ps on unit-route-4. The top's flow
   therefore buffers every slice input driven from more than 12 um away, times
-  paths into the slices with 25 ps more setup uncertainty and repairs hold to
-  15 ps; the sign-off reads the model as it is, and flat timing is the check
+  paths into the slices with 25 ps more setup uncertainty and, in its timing
+  ECO, repairs hold to 15 ps, and to 25 ps on the paths into the slices; the
+  sign-off reads the model as it is, and flat timing is the check
   of the boundary.
 - The ECO revision's slice is routed locally (slice-eco-route-local-4): 130
   nets routed again, 18 neighbours moved by the router, every other wire the
@@ -150,17 +160,14 @@ Known limits of the layout and the flow:
   blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins. The
-  top's VDD drop is 0.002% inside its limit and its clock slew 1.8 ps inside
+  top's VDD drop is 0.002% inside its limit and its clock slew 0.85 ps inside
   its limit, so neither the grid nor the ring's clock tree has room for
   change.
-- Flat timing misses hold at FF by up to 4.3 ps into the slices. The timing
-  ECO stage repaired those paths to its 15 ps margin through the slice's
-  model, which reads 10.9 ps more than the flat netlist there, and its full
-  reroute of the top then took up to 8 ps back. A 10 ps higher hold margin on
-  the paths into the slices, in the ECO stage only, is the planned fix; it was
-  not run in this round.
+- Flat timing's hold margin into the slices rests on the top's timing ECO,
+  which repairs those paths through the slice's model to 25 ps and then routes
+  every signal net of the top again; flat-5 found +13.8 ps there.
 - `make views` and `make model-check` ran on the signed-off databases of both
-  revisions (views-1, with make told to hold the layout stages as they were),
+  revisions (views-2, with make told to hold the layout stages as they were),
   not from a clean checkout. The unit's late and early models read in place
   of the unit give each port group's worst slack within 8 ps of the unit's own
   at SS and 5 ps at FF in both revisions, the largest single port 7.1 ps
