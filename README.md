@@ -21,9 +21,9 @@ database of unit-eco-6 in runs/.*
 ## Status
 
 Both levels are signed off in both revisions: `signoff run` gives
-`SIGNOFF PASS scout_slice` (slice-signoff-6, 28 checks),
+`SIGNOFF PASS scout_slice` (slice-signoff-7, 28 checks),
 `SIGNOFF PASS scout_unit` (unit-signoff-6, 29 checks),
-`SIGNOFF PASS scout_slice_eco` (slice-eco-signoff-4, 29 checks) and
+`SIGNOFF PASS scout_slice_eco` (slice-eco-signoff-5, 29 checks) and
 `SIGNOFF PASS scout_unit_eco` (unit-eco-signoff-5, 30 checks). The top's port
 registers lie within 35.4 ps of the mean at SS (limit 47.15) and its clock
 slew is 59.1 ps at TT (limit 60). The ECO revision's slice routes only the nets
@@ -35,9 +35,8 @@ revisions (flat-5, flat-eco-5): setup +20.7 ps at SS, hold +2.5 ps at FF inside
 the slices and +13.8 ps on the paths into them. The top's timing ECO now
 repairs hold on the paths into each slice 10 ps further than elsewhere, for the
 slice model's missing on-chip variation and for what the ECO's full reroute
-takes back (unit-eco-6). The tops' sign-offs ran on the fixed testbench
-(bench-3); the slices' sign-offs ran before its driver fix, and the fixed bench
-passes every run of all four configurations.
+takes back (unit-eco-6). All four sign-offs ran on the testbench with its
+trigger driver fixed (bench-3).
 
 Open: the layouts come from staged runs over several sessions, with make told
 to hold the stages that a change did not reach, not from one `make signoff` on
@@ -48,18 +47,18 @@ and a top's sign-off); `make -j2
 signoff` now runs the slices' sign-offs beside the top's flow, which leaves
 about six and a half hours, and it has not been run. The figures come from the
 runs named in [runs/README.rst](runs/README.rst) at commits 65e6796 to
-42c26be; those that rest on the buffer and index macros' typical-only views
+5b53522; those that rest on the buffer and index macros' typical-only views
 are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +11.0 ps (SS), hold +2.5 ps (FF), 17,018 endpoints | slice-signoff-5 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL | slice-signoff-6 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL and bench | slice-signoff-7 | met |
 | slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
 | slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
 | top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-eco-6 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; routed locally, 185 nets rerouted by the sign-off's count; setup +2.1 ps, hold +2.5 ps | slice-eco-signoff-4 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; routed locally, 185 nets rerouted by the sign-off's count; setup +2.1 ps, hold +2.5 ps | slice-eco-signoff-4, slice-eco-signoff-5 | met |
 | top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 0 router markers; the deck on 400 of 1,998 windows finds nothing beyond the rules that stock blocks break; LVS traced clean | unit-signoff-6 | met |
 | top setup and hold, sign-off | no negative slack | setup +20.7 ps (SS), hold +4.9 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +20.7 and +4.3 | unit-signoff-6 | met |
 | top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 35.4 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 59.1 ps at TT | unit-signoff-6 | met |
