@@ -48,10 +48,11 @@ test: bench mutants coverage early check-floorplan fourstate trace-compare
 place: place-slice place-unit
 
 # Sign-off: both levels to GDS, the command on each configuration, then the project's own checks. Each
-# configuration's run is a target of its own, so that `make -j2 signoff` runs the slices' sign-offs beside the top's
+# configuration's run is a target of its own, so that `make -j3 signoff` runs the slices' sign-offs beside the top's
 # flow. A top's run takes about 30 GB, so the two tops' runs go one after the other, and the ECO top's final stage
 # before the base top's run. Every run goes on, and the target fails at the end if any of them failed.
-# SIGNOFF_FLAGS = "--release --record" makes the release runs. Each run takes SIGNOFF_CORES cores.
+# SIGNOFF_FLAGS=--release makes the release runs, which compare their figures with runs/signoff.csv; the command
+# writes that record (--record) only in a run that is no release. Each run takes SIGNOFF_CORES cores.
 SIGNOFF_RUNS := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 6
@@ -70,20 +71,39 @@ $(SIGNOFF_RUNS)/slice_eco.status: eco-slice
 $(SIGNOFF_RUNS)/unit_full.status: final-unit eco-unit
 $(SIGNOFF_RUNS)/unit_eco.status: eco-unit | $(SIGNOFF_RUNS)/unit_full.status
 
-signoff: $(SIGNOFF_STATUS)
+# The project's own checks, each a target of its own with a status file like the runs': those on the layouts and the
+# RTL go beside the tops' sign-offs as soon as the flow has built what they read; flat timing reads the sign-offs'
+# folders, so it waits for the last of them.
+OWN_STATUS := $(SIGNOFF_RUNS)/own_layout.status $(SIGNOFF_RUNS)/own_flat.status
+$(SIGNOFF_RUNS)/own_layout.status: final-slice final-unit eco-slice FORCE
+	@mkdir -p $(SIGNOFF_RUNS); echo "own checks: layouts and RTL"; \
+	$(MAKE) --no-print-directory own-checks-layout eco-trace > $(SIGNOFF_RUNS)/own_layout.log 2>&1; \
+	echo $$? > $@; tail -n 1 $(SIGNOFF_RUNS)/own_layout.log
+$(SIGNOFF_RUNS)/own_flat.status: $(SIGNOFF_STATUS) FORCE
+	@mkdir -p $(SIGNOFF_RUNS); echo "own checks: flat timing"; \
+	$(MAKE) --no-print-directory own-checks-flat > $(SIGNOFF_RUNS)/own_flat.log 2>&1; \
+	echo $$? > $@; tail -n 1 $(SIGNOFF_RUNS)/own_flat.log
+
+signoff: $(SIGNOFF_STATUS) $(OWN_STATUS)
 	@failed=""; \
-	for run in $(basename $(notdir $(SIGNOFF_STATUS))); do \
+	for run in $(basename $(notdir $(SIGNOFF_STATUS) $(OWN_STATUS))); do \
 		[ "$$(cat $(SIGNOFF_RUNS)/$$run.status)" = 0 ] || failed="$$failed $$run"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks eco-trace || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: passed"
 
-# The project's checks on the final databases
-own-checks:
+# The project's checks on the final databases: flat timing across both levels, which reads the sign-offs' folders,
+# and the checks on the layouts and the RTL
+own-checks: own-checks-flat own-checks-layout
+
+own-checks-flat:
 	@failed=""; \
 	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_full $(SIGNOFF_RUNS)/unit_full build/flat || failed="$$failed flat-timing"; \
 	bash scripts/flat_timing.sh $(SIGNOFF_RUNS)/slice_eco $(SIGNOFF_RUNS)/unit_eco build/flat_eco \
 		|| failed="$$failed flat-timing-eco"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+own-checks-layout:
+	@failed=""; \
 	bash scripts/scan_shift.sh build/scout_slice/6_final.v scout_slice || failed="$$failed scan-slice"; \
 	bash scripts/scan_shift.sh build/scout_unit/6_final.v scout_unit build/scout_slice/6_final.v || failed="$$failed scan-unit"; \
 	SCAN_BUILD_DIR=$(CURDIR)/build/scan/scout_slice_eco bash scripts/scan_shift.sh build/scout_slice_eco/6_final.v \
@@ -110,5 +130,5 @@ model-check: views
 	bash scripts/unit_model_check.sh $(HANDOFF)/eco build/model_check/eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi
 
-.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks views \
-	model-check
+.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks own-checks-flat \
+	own-checks-layout views model-check

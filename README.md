@@ -43,7 +43,7 @@ to hold the stages that a change did not reach, not from one `make signoff` on
 a clean build, and release 1.0 has not been made. In series, the flow and the
 four sign-offs take about eight hours on this machine (an estimate from the
 stages' times in the staged runs, and 53 and 92 to 108 minutes for a slice's
-and a top's sign-off); `make -j2
+and a top's sign-off); `make -j3
 signoff` now runs the slices' sign-offs beside the top's flow, which leaves
 about six and a half hours, and it has not been run. The figures come from the
 runs named in [runs/README.rst](runs/README.rst) at commits 65e6796 to
@@ -203,7 +203,7 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | `bash .ci/run` | the test command of every landing: `make test` from an empty build folder |
 | `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison |
 | `make place` | both levels through detailed placement |
-| `make -j2 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS="--release --record"` makes the release runs), then the project's own checks: flat timing, scan shift, floorplan, SLVT share, four-state simulation and trace comparison |
+| `make -j3 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS=--release` makes the release runs, which compare their figures with `runs/signoff.csv`), and the project's own checks: scan shift, floorplan, SLVT share, four-state simulation and trace comparison beside the tops' runs (`build/signoff/own_layout.log`), flat timing after them (`build/signoff/own_flat.log`) |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
 | `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
 | `make model-check` | the unit's late and early timing models read in place of the unit, against the unit's own port slack at SS and FF, within 8 ps at SS and 5 ps at FF |
