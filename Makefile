@@ -67,9 +67,10 @@ $(SIGNOFF_RUNS)/%.status: FORCE
 	signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
 	echo $$? > $@; tail -n 1 $(SIGNOFF_RUNS)/$*.log
 $(SIGNOFF_RUNS)/slice_full.status: final-slice
-$(SIGNOFF_RUNS)/slice_eco.status: eco-slice
+# The ECO revision's runs read the patched sources and the ECO netlist of the slice as well
+$(SIGNOFF_RUNS)/slice_eco.status: eco-slice eco-rtl eco-synth
 $(SIGNOFF_RUNS)/unit_full.status: final-unit eco-unit
-$(SIGNOFF_RUNS)/unit_eco.status: eco-unit | $(SIGNOFF_RUNS)/unit_full.status
+$(SIGNOFF_RUNS)/unit_eco.status: eco-unit eco-rtl eco-synth | $(SIGNOFF_RUNS)/unit_full.status
 
 # The project's own checks, each a target of its own with a status file like the runs': those on the layouts and the
 # RTL go beside the tops' sign-offs as soon as the flow has built what they read; flat timing reads the sign-offs'

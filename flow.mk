@@ -212,10 +212,18 @@ $(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.
 $(ECO_SLICE)/5_2_eco.odb: $(ECO_SLICE)/5_2_eco.inputs
 	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco.tcl,5_2_eco)
 
-$(ECO_SLICE)/6_final.inputs: $(ECO_SLICE)/5_2_eco.odb $(STAGE_SCRIPTS_final) $(ECO_SETUP) FORCE
+# The new gates load the ring inputs' nets, which leaves a few of those paths short of setup: a flavour swap that
+# keeps hold at the fast corner
+$(ECO_SLICE)/5_3_swap.inputs: $(ECO_SLICE)/5_2_eco.odb flow/scout_slice/eco_swap.tcl $(FLOW_LIB) $(ECO_SETUP) \
+		$(wildcard constraints/scout_slice.*) $(wildcard constraints/scout_slice_eco.*) FORCE
+	$(stamp)
+$(ECO_SLICE)/5_3_swap.odb: $(ECO_SLICE)/5_3_swap.inputs
+	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco_swap.tcl,5_3_swap)
+
+$(ECO_SLICE)/6_final.inputs: $(ECO_SLICE)/5_3_swap.odb $(STAGE_SCRIPTS_final) $(ECO_SETUP) FORCE
 	$(stamp)
 $(ECO_SLICE)/6_final.odb: $(ECO_SLICE)/6_final.inputs
-	$(call run_openroad,scout_slice_eco,flow/lib/final.tcl,6_final)
+	$(call run_openroad,scout_slice_eco,flow/lib/final.tcl,6_final,5_3_swap.odb)
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb
 	@echo "flow: scout_slice_eco gds"
