@@ -56,15 +56,16 @@ that mean.
      - mean arrival at the top's registers, SS
      - mean arrival, FF
    * - ``core_clk``
-     - 593.8 ps (spread 106.6 ps)
-     - 377.3 ps (spread 78.5 ps)
+     - 550.4 ps (spread 90.4 ps)
+     - 353.2 ps (spread 66.2 ps)
    * - ``ring_clk``
-     - 181.4 ps
-     - 121.9 ps
+     - 175.0 ps
+     - 116.1 ps
 
 These are the latest arrivals from the pin with the 5% late derate, from flat
-timing of the layout of unit-eco-6 (flat-5). The registers at the ports lie
-within 39.3 ps of the ``core_clk`` mean at SS and 33.3 ps at FF. Each slice's
+timing of the release build's layout (flat-release-1, base revision). The
+registers at the ports lie within 36.1 ps of the ``core_clk`` mean at SS and
+34.0 ps at FF. Each slice's
 registers arrive later than the top's registers that drive its inputs, by the
 boundary skew below. Both levels' timing accounts for it, and the chip sees
 none of it at the unit's ports.
@@ -76,17 +77,17 @@ none of it at the unit's ports.
      - boundary skew, SS
      - boundary skew, FF
    * - ``u_slice0``
-     - +50.6 ps
-     - +24.1 ps
+     - +49.0 ps
+     - +22.7 ps
    * - ``u_slice1``
-     - +71.3 ps
-     - +30.7 ps
+     - +67.9 ps
+     - +26.3 ps
    * - ``u_slice2``
-     - +20.5 ps
-     - +9.4 ps
+     - +38.4 ps
+     - +20.7 ps
    * - ``u_slice3``
-     - +60.4 ps
-     - +62.6 ps
+     - +54.6 ps
+     - +56.2 ps
 
 Resets and start-up
 -------------------

@@ -183,7 +183,7 @@ and gets no buffer of its own.
 
 Each slice's clock pin has a buffer in the channel beside it. It hangs where
 the slice's registers, which follow the pin by the insertion delay of the
-slice's timing model (303.6 ps at SS, 185.7 ps at FF, from the routed slice),
+slice's timing model (303.2 ps at SS, 184.7 ps at FF, from the routed slice of the release build),
 meet the mean arrival of the top's registers at both corners. A slice that no
 tree net near it serves early enough is fed from beside the tree's root on a
 repeated net of its own, the register tree then gets delay cells in front of it
@@ -205,30 +205,33 @@ launch into the slice:
      - SS, flat
      - FF, flat
    * - 0
-     - +16.0 ps
-     - +4.4 ps
-     - +29.0 ps
-     - +5.1 ps
+     - -0.6 ps
+     - -5.7 ps
+     - +49.0 ps
+     - +22.7 ps
    * - 1
-     - +0.1 ps
-     - -12.7 ps
-     - +34.2 ps
-     - +6.5 ps
+     - +3.7 ps
+     - -11.4 ps
+     - +67.9 ps
+     - +26.3 ps
    * - 2
-     - +4.2 ps
-     - +7.2 ps
-     - -9.2 ps
-     - -8.4 ps
-   * - 3
-     - -25.4 ps
+     - +8.4 ps
      - +10.1 ps
-     - -10.9 ps
-     - +10.5 ps
+     - +38.4 ps
+     - +20.7 ps
+   * - 3
+     - -22.6 ps
+     - +10.4 ps
+     - +54.6 ps
+     - +56.2 ps
 
-The model's insertion delay is that of the slice's latest register, about
-20 ps after its mean, and the derate adds 5% of the slice's tree in flat
-timing, so slices 0 and 1, fed from the root over the longest wires, come out
-later at SS than the clock stage aimed.
+These are the release build's figures: the clock stage's own report of the
+top (``clock: u_sliceN_clock_buffer_final``) and flat timing (flat-release-1).
+Flat timing finds every slice later than the clock stage aimed, by 30 to 77 ps
+at SS and 11 to 46 ps at FF. Part of it is known: the model's insertion delay
+is that of the slice's latest register, about 20 ps after its mean, and the
+derate adds 5% of the slice's tree in flat timing. The rest was not traced.
+Both levels' timing accounts for the skew, and flat timing passes with it.
 
 Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
 link output stage, the header and mask registers and the ring nodes. Every gate

@@ -16,62 +16,72 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of unit-eco-6 in runs/.*
+database of the release build's top (unit-release-1 in runs/).*
 
 ## Status
 
-Both levels are signed off in both revisions: `signoff run` gives
-`SIGNOFF PASS scout_slice` (slice-signoff-7, 28 checks),
-`SIGNOFF PASS scout_unit` (unit-signoff-6, 29 checks),
-`SIGNOFF PASS scout_slice_eco` (slice-eco-signoff-5, 29 checks) and
-`SIGNOFF PASS scout_unit_eco` (unit-eco-signoff-5, 30 checks). The top's port
-registers lie within 35.4 ps of the mean at SS (limit 47.15) and its clock
-slew is 59.1 ps at TT (limit 60). The ECO revision's slice routes only the nets
-that the change touches and keeps every other wire of the base slice; the ECO
-revision's top is the base top's layout on that slice.
+Release 1.0 is not made. Its first run, release-1, is one `make -j3 signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder
+(commits c921fbd to 589cf92; [runs/README.rst](runs/README.rst), release-1).
+It is the first build to run the present flow on every stage, so its
+layouts are new, and the figures below are its own:
 
-Flat timing across both levels passes both modes at SS and FF in both
-revisions (flat-5, flat-eco-5): setup +20.7 ps at SS, hold +2.5 ps at FF inside
-the slices and +13.8 ps on the paths into them. The top's timing ECO now
-repairs hold on the paths into each slice 10 ps further than elsewhere, for the
-slice model's missing on-chip variation and for what the ECO's full reroute
-takes back (unit-eco-6). All four sign-offs ran on the testbench with its
-trigger driver fixed (bench-3).
+- The slice and the ECO revision's slice are signed off at the release bars:
+  `SIGNOFF PASS scout_slice` (slice-release-1, 29 checks, the record among
+  them) and `SIGNOFF PASS scout_slice_eco` (slice-eco-release-1, 30 checks).
+  The ECO slice first missed setup by 3.2 ps on two ring input paths that the
+  ECO's new gates load; a flavour swap stage of its own now closes them
+  (commit 589cf92).
+- The top passes all of its checks but one: `SIGNOFF FAIL scout_unit`
+  (unit-release-1) on the record alone, since `runs/signoff.csv` holds
+  unit-signoff-6's figures, and the new layout has 5.8% less cell area and
+  +88.7 ps of setup instead of +20.7 ps. A release run cannot renew the
+  record.
+- The ECO top's release run was stopped in its second minute, since it would
+  fail on the same record. Flat timing of the base revision passes
+  (flat-release-1); the ECO revision's did not run.
+- The own checks on the layouts and the RTL pass on the release build: scan
+  shift, floorplan, SLVT share, four-state simulation and port-trace
+  comparison of both revisions.
 
-Open: the layouts come from staged runs over several sessions, with make told
-to hold the stages that a change did not reach, not from one `make signoff` on
-a clean build, and release 1.0 has not been made. In series, the flow and the
-four sign-offs take about eight hours on this machine (an estimate from the
-stages' times in the staged runs, and 53 and 92 to 108 minutes for a slice's
-and a top's sign-off); `make -j3
-signoff` now runs the slices' sign-offs beside the top's flow, which leaves
-about six and a half hours, and it has not been run. The figures come from the
-runs named in [runs/README.rst](runs/README.rst) at commits 65e6796 to
-5b53522; those that rest on the buffer and index macros' typical-only views
-are estimates.
+Open: the tops' record (the figures of the placement and slack checks,
+renewed with `signoff run --only placement,slack --record` on the release
+layouts), then the two tops' release runs and the ECO revision's flat
+timing. On this machine the whole of `make -j3 signoff` takes about seven
+hours (release-1: the slice's flow about 1 h, the top's 2 h 20 min, a top's sign-off 1 h 47 min,
+one after the other, as each takes about 30 GB of the 47).
+
+The staged layouts before release-1 were all signed off (slice-signoff-7,
+unit-signoff-6, slice-eco-signoff-5, unit-eco-signoff-5, all SIGNOFF PASS) and
+flat timing passed both revisions (flat-5, flat-eco-5); those layouts came
+from stages that make had been told to hold through later script changes, so
+the present flow does not rebuild them.
+
+Figures that rest on the buffer and index macros' typical-only views are
+estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +11.0 ps (SS), hold +2.5 ps (FF), 17,018 endpoints | slice-signoff-5 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL and bench | slice-signoff-7 | met |
-| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-signoff-5 | met |
-| slice IR drop | at most 1% | within 1% (estimate: typical-only macro power) | slice-signoff-5 | met |
-| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh` on the final netlist | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh` on unit-eco-6 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS, 29 checks; 45 cells added, 0 moved; routed locally, 185 nets rerouted by the sign-off's count; setup +2.1 ps, hold +2.5 ps | slice-eco-signoff-4, slice-eco-signoff-5 | met |
-| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 0 router markers; the deck on 400 of 1,998 windows finds nothing beyond the rules that stock blocks break; LVS traced clean | unit-signoff-6 | met |
-| top setup and hold, sign-off | no negative slack | setup +20.7 ps (SS), hold +4.9 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +20.7 and +4.3 | unit-signoff-6 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 35.4 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 59.1 ps at TT | unit-signoff-6 | met |
-| top IR drop | at most 2% | VDD 1.998%, VSS 1.751% (estimate) | unit-signoff-6 | met |
-| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks, on the base top's layout and the locally routed slice | unit-eco-signoff-5 | met |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +20.7 ps (SS); hold +2.5 ps (FF) inside the slices, +13.8 ps on the paths into them; the same in the ECO revision | flat-5, flat-eco-5 | met |
-| flow against sign-off | within 5 ps | within 0.4 ps at SS and FF in func mode on unit-route-3's database; equal worst setup and hold on unit-route-5's, and within 0.6 ps on unit-eco-6's; port registers 4 ps pessimistic in the flow | corr-1, unit-signoff-5, unit-signoff-6 | met |
-| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, with the late and early models | views-2 (`make model-check`) | met |
-| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-signoff-5, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (13 in the ECO revision); 99.9% lines, 99.7% branches; 30 of 30, 20 of 20, on the fixed bench | unit-signoff-6, bench-3 | met |
-| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.5% routed | CI's placement, slice-route-4 | met at placement |
-| SLVT share | at most 32% of cells | slice 12.8% (routed), top 3.4% (after clock tree) | `scripts/vt_share.tcl` | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,509 a slice routed; 107,928 leaf cells in the unit | slice-route-4, flat-5 | met |
+| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +3.6 ps (SS), hold +6.5 ps (FF), 17,018 endpoints | slice-release-1 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | slice-release-1 | met |
+| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-release-1 | met |
+| slice IR drop | at most 1% | VDD 0.576%, VSS 0.555% (estimate: typical-only macro power) | slice-release-1 | met |
+| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 2 swapped to a faster flavour; 175 nets rerouted; setup +2.1 ps, hold +3.4 ps | slice-eco-release-1 | met |
+| top routing and whole sign-off | SIGNOFF PASS | 29 of 30 checks pass; the record fails (cell area and setup slack of unit-signoff-6); 0 router markers, 0 deck markers, LVS traced clean | unit-release-1 | open: record |
+| top setup and hold, sign-off | no negative slack | setup +88.7 ps (SS), hold +10.8 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +88.8 and +10.8 | unit-release-1 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 33.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-release-1 | met |
+| top IR drop | at most 2% | VDD 1.997%, VSS 1.751% (estimate) | unit-release-1 | met |
+| ECO revision of the top | signed off around the revised slice | release run stopped before its checks; the staged ECO top passed (unit-eco-signoff-5) | unit-eco-release-1 | open |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | base revision: setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; ECO revision not run | flat-release-1 | open: ECO revision |
+| flow against sign-off | within 5 ps | base top: within 0.1 ps at SS and FF (release-1); ECO slice: the flow's -3.8 ps against the sign-off's -3.2 ps before the swap | unit-release-1, slice-eco-release-1 | met |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, on the staged layouts | views-2 (`make model-check`) | met on the staged layouts |
+| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-1, `+test=sustained_workload` | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-release-1 | met |
+| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | `scripts/check_floorplan.py`, slice-release-1 | met at placement |
+| SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-1 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-1, flat-release-1 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
@@ -79,7 +89,8 @@ one change since, in the top's index reader for design review finding L4
 (commit 3c8ce85).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
-and 7,815 in the top, below the estimates at any depth. No target is missed, so
+and 7,815 in the top, below the estimates at any depth. No design target is missed; what stays open
+is the release's record and runs above, so
 [signoff/pending](signoff/pending) is empty. The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
@@ -154,17 +165,21 @@ Known limits of the layout and the flow:
   without their double-spacing rule, because the router reads some of their
   stored vias and segments as breaking it; a scratch check found no changed
   wire inside the rule's spacing, and nothing in the stage enforces it. The
-  sign-off counts 185 rerouted nets, and the difference from the stage's
-  count was not traced. The ECO top keeps the base top's routing, and the
+  sign-off counts 175 rerouted nets in slice-eco-release-1, and the
+  difference from the stage's count was not traced. The new gates load the
+  ring inputs' nets, and a flavour swap after the ECO, two cells on the
+  release build, keeps those paths above setup; it keeps no margin beyond
+  +2.1 ps. The ECO top keeps the base top's routing, and the
   blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins. The
-  top's VDD drop is 0.002% inside its limit and its clock slew 0.85 ps inside
-  its limit, so neither the grid nor the ring's clock tree has room for
-  change.
+  top's VDD drop is 0.003% inside its limit and its clock slew 1.8 ps inside
+  its limit (unit-release-1), so neither the grid nor the clock tree has
+  room for change.
 - Flat timing's hold margin into the slices rests on the top's timing ECO,
   which repairs those paths through the slice's model to 25 ps and then routes
-  every signal net of the top again; flat-5 found +13.8 ps there.
+  every signal net of the top again; flat-5 found +13.8 ps there, and
+  flat-release-1 +2.1 ps into u_slice3, on the release build's slice.
 - `make views` and `make model-check` ran on the signed-off databases of both
   revisions (views-2, with make told to hold the layout stages as they were),
   not from a clean checkout. The unit's late and early models read in place
