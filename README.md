@@ -38,18 +38,22 @@ layouts are new, and the figures below are its own:
   +88.7 ps of setup instead of +20.7 ps. A release run cannot renew the
   record.
 - The ECO top's release run was stopped in its second minute, since it would
-  fail on the same record. Flat timing of the base revision passes
-  (flat-release-1); the ECO revision's did not run.
+  fail on the same record.
+- The two tops' placement and slack figures were then written to the record
+  from their release layouts (unit-record-1, unit-eco-record-1), so a release
+  run can compare them. Flat timing passes both revisions on the release
+  build (flat-release-1, flat-eco-release-1), and `make views` and `make
+  model-check` pass on it (views-3).
 - The own checks on the layouts and the RTL pass on the release build: scan
   shift, floorplan, SLVT share, four-state simulation and port-trace
   comparison of both revisions.
 
-Open: the tops' record (the figures of the placement and slack checks,
-renewed with `signoff run --only placement,slack --record` on the release
-layouts), then the two tops' release runs and the ECO revision's flat
-timing. On this machine the whole of `make -j3 signoff` takes about seven
-hours (release-1: the slice's flow about 1 h, the top's 2 h 20 min, a top's sign-off 1 h 47 min,
-one after the other, as each takes about 30 GB of the 47).
+Open: the two tops' release runs on these layouts, which `make -j3 signoff
+SIGNOFF_FLAGS=--release` does in about four hours in a build that holds the
+layout stages. On this machine the whole of `make -j3 signoff` takes about
+seven hours (release-1: the slice's flow about 1 h, the top's 2 h 20 min, a
+top's sign-off 1 h 47 min, one after the other, as each takes about 30 GB of
+the 47).
 
 The staged layouts before release-1 were all signed off (slice-signoff-7,
 unit-signoff-6, slice-eco-signoff-5, unit-eco-signoff-5, all SIGNOFF PASS) and
@@ -69,14 +73,14 @@ estimates.
 | slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
 | top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
 | ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 2 swapped to a faster flavour; 175 nets rerouted; setup +2.1 ps, hold +3.4 ps | slice-eco-release-1 | met |
-| top routing and whole sign-off | SIGNOFF PASS | 29 of 30 checks pass; the record fails (cell area and setup slack of unit-signoff-6); 0 router markers, 0 deck markers, LVS traced clean | unit-release-1 | open: record |
+| top routing and whole sign-off | SIGNOFF PASS | 29 of 30 checks pass; the record failed on unit-signoff-6's cell area and setup slack, since renewed (unit-record-1); 0 router markers, 0 deck markers, LVS traced clean | unit-release-1 | open: release run |
 | top setup and hold, sign-off | no negative slack | setup +88.7 ps (SS), hold +10.8 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +88.8 and +10.8 | unit-release-1 | met |
 | top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 33.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-release-1 | met |
 | top IR drop | at most 2% | VDD 1.997%, VSS 1.751% (estimate) | unit-release-1 | met |
-| ECO revision of the top | signed off around the revised slice | release run stopped before its checks; the staged ECO top passed (unit-eco-signoff-5) | unit-eco-release-1 | open |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | base revision: setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; ECO revision not run | flat-release-1 | open: ECO revision |
+| ECO revision of the top | signed off around the revised slice | placement and slack pass: setup +88.9 ps, hold +10.8 ps; the release run was stopped before its checks; the staged ECO top passed (unit-eco-signoff-5) | unit-eco-record-1, unit-eco-release-1 | open: release run |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; the ECO revision +70.9 ps and +2.1 ps | flat-release-1, flat-eco-release-1 | met |
 | flow against sign-off | within 5 ps | base top: within 0.1 ps at SS and FF (release-1); ECO slice: the flow's -3.8 ps against the sign-off's -3.2 ps before the swap | unit-release-1, slice-eco-release-1 | met |
-| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions, on the staged layouts | views-2 (`make model-check`) | met on the staged layouts |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions; the largest single port 8.2 ps (SS) | views-3 (`make model-check`) | met |
 | sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-1, `+test=sustained_workload` | met |
 | testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-release-1 | met |
 | slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | `scripts/check_floorplan.py`, slice-release-1 | met at placement |
@@ -180,13 +184,16 @@ Known limits of the layout and the flow:
   which repairs those paths through the slice's model to 25 ps and then routes
   every signal net of the top again; flat-5 found +13.8 ps there, and
   flat-release-1 +2.1 ps into u_slice3, on the release build's slice.
-- `make views` and `make model-check` ran on the signed-off databases of both
-  revisions (views-2, with make told to hold the layout stages as they were),
-  not from a clean checkout. The unit's late and early models read in place
-  of the unit give each port group's worst slack within 8 ps of the unit's own
-  at SS and 5 ps at FF in both revisions, the largest single port 7.1 ps
-  (trig2_data[21] setup at SS); the rest is the input drivers' transition,
-  which single-valued setup and hold times cannot follow.
+- `make views` and `make model-check` ran on the release build (views-3),
+  not on a signed-off top: the tops' release runs are still open. The unit's
+  late and early models read in place of the unit give each port group's
+  worst slack within 8 ps of the unit's own at SS and 5 ps at FF in both
+  revisions; the largest single port differs by 8.2 ps (ring_cmd_wdata[26]
+  setup at SS), since the check judges groups. The rest is the input drivers'
+  transition, which single-valued setup and hold times cannot follow.
+- A whole `make -j3 signoff` from an empty build takes about seven hours
+  here, longer than a session's six hours of landing time; the two tops'
+  sign-offs, 1 h 47 min each, cannot run side by side in 47 GB.
 
 ## Layout of the repository
 
