@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below came with a case that fails. The
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding below came with a case that fails. The
 second table holds the cases of a later review of the plan. The last column
 names the bench run (``+test=...`` of the top-level testbench) or the run record
 that covers the finding.
@@ -187,7 +187,8 @@ Findings during implementation
      - The top's assertion is also disabled by the raw reset pin; the writer's
        queue assertions were replaced by the bound's derivation in the
        specification.
-     - slice-signoff-1 (gatesim), to be run again
+     - slice-signoff-1 (gatesim, before); the gatesim check passes in
+       slice-release-2 and unit-release-2
    * - L6
      - With a quarter of the period on each side of the ring hop, the slice's
        frame decode (ring inputs through four gates to the node's write
@@ -213,8 +214,8 @@ Findings during implementation
 Review of the index link change
 -------------------------------
 
-The change for L4 was reviewed by a reviewer with no part in it, who had the
-requirements, the reader, the model's index part and the interface text. Its
+The change for L4 was reviewed apart from its writing, from the requirements,
+the reader, the model's index part and the interface text alone. Its
 first version sent a marker after every gap beat.
 
 .. list-table::

@@ -63,7 +63,8 @@ that mean.
      - 116.1 ps
 
 These are the latest arrivals from the pin with the 5% late derate, from flat
-timing of the release build's layout (flat-release-1, base revision). The
+timing of the release build's layout (flat-release-1, base revision; the
+release run flat-release-2 timed the same layout). The
 registers at the ports lie within 36.1 ps of the ``core_clk`` mean at SS and
 34.0 ps at FF. Each slice's
 registers arrive later than the top's registers that drive its inputs, by the

@@ -16,76 +16,80 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of the release build's top (unit-release-1 in runs/).*
+database of the release build's top, which unit-release-2 signed off (runs/).*
 
 ## Status
 
-Release 1.0 is not made. Its first run, release-1, is one `make -j3 signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder
-(commits c921fbd to 589cf92; [runs/README.rst](runs/README.rst), release-1).
-It is the first build to run the present flow on every stage, so its
-layouts are new, and the figures below are its own:
+Release 1.0 is made at commit a591c74 (release-2 in
+[runs/README.rst](runs/README.rst)): `make -j3 signoff SIGNOFF_FLAGS=--release`
+passed, with `SIGNOFF PASS` for all four configurations at the release bars and
+the project's own checks passed on their layouts:
 
-- The slice and the ECO revision's slice are signed off at the release bars:
-  `SIGNOFF PASS scout_slice` (slice-release-1, 29 checks, the record among
-  them) and `SIGNOFF PASS scout_slice_eco` (slice-eco-release-1, 30 checks).
-  The ECO slice first missed setup by 3.2 ps on two ring input paths that the
-  ECO's new gates load; a flavour swap stage of its own now closes them
-  (commit 589cf92).
-- The top passes all of its checks but one: `SIGNOFF FAIL scout_unit`
-  (unit-release-1) on the record alone, since `runs/signoff.csv` holds
-  unit-signoff-6's figures, and the new layout has 5.8% less cell area and
-  +88.7 ps of setup instead of +20.7 ps. A release run cannot renew the
-  record.
-- The ECO top's release run was stopped in its second minute, since it would
-  fail on the same record.
-- The two tops' placement and slack figures were then written to the record
-  from their release layouts (unit-record-1, unit-eco-record-1), so a release
-  run can compare them. Flat timing passes both revisions on the release
-  build (flat-release-1, flat-eco-release-1), and `make views` and `make
-  model-check` pass on it (views-3).
-- The own checks on the layouts and the RTL pass on the release build: scan
-  shift, floorplan, SLVT share, four-state simulation and port-trace
-  comparison of both revisions.
+- `SIGNOFF PASS scout_slice` (slice-release-2, 29 checks) and `SIGNOFF PASS
+  scout_slice_eco` (slice-eco-release-2, 30 checks; 45 cells added, none
+  moved, placement and clock tree frozen).
+- `SIGNOFF PASS scout_unit` (unit-release-2, 30 checks) and `SIGNOFF PASS
+  scout_unit_eco` (unit-eco-release-2, 31 checks; placement, clock tree, ports
+  and pins frozen).
+- Flat timing passes both revisions, both modes, at SS and FF (flat-release-2,
+  flat-eco-release-2); scan shift, floorplan, SLVT share, four-state
+  simulation and the port-trace comparison of both revisions pass.
+- `make views` and `make model-check` pass in the same build (views-4); the
+  hand-off manifests of both revisions name a591c74.
 
-Open: the two tops' release runs on these layouts, which `make -j3 signoff
-SIGNOFF_FLAGS=--release` does in about four hours in a build that holds the
-layout stages. On this machine the whole of `make -j3 signoff` takes about
-seven hours (release-1: the slice's flow about 1 h, the top's 2 h 20 min, a
-top's sign-off 1 h 47 min, one after the other, as each takes about 30 GB of
-the 47).
+The layouts are those of release-1, the `make signoff` that built every stage
+from an empty build folder (commits c921fbd to 589cf92). That make passed both
+slices, while the top failed only its record check, which held figures of an
+earlier layout; the record was renewed from the release layouts
+(unit-record-1, unit-eco-record-1), and release-2 ran the make again in the
+same build at a591c74, whose changes from 589cf92 are documents and the
+record. Its content stamps found every layout stage up to date, so the four
+release runs read release-1's databases.
 
-The staged layouts before release-1 were all signed off (slice-signoff-7,
-unit-signoff-6, slice-eco-signoff-5, unit-eco-signoff-5, all SIGNOFF PASS) and
-flat timing passed both revisions (flat-5, flat-eco-5); those layouts came
-from stages that make had been told to hold through later script changes, so
-the present flow does not rebuild them.
+Closed: every target of the specification; [signoff/pending](signoff/pending)
+is empty. Open: no single make from an empty folder has yet passed end to end.
+One takes about seven hours here (the slice's flow about 1 h, the top's
+2 h 20 min, a top's sign-off 1 h 30 min to 1 h 50 min, one after the other, as
+each takes about 30 GB of the 47), and release 1.0 rests on the two makes
+above in one build folder.
+
+### Release notes, 1.0
+
+- Both revisions, the base and the pT-zero ECO, are signed off at both levels
+  and handed off by `make views` (GDS, LEF, Liberty at SS, TT and FF, netlists,
+  SPEF, SDC of both modes, manifest), with integration notes in
+  `doc/integration.rst`.
+- No target of the specification is missed, so there is no pending row.
+- Thin margins: the top's VDD drop 1.997% (limit 2%; an estimate, on
+  typical-only macro power), its clock slew 58.2 ps at TT (limit 60 ps), the
+  ECO slice's setup +2.1 ps, and flat hold +2.1 ps into `u_slice3` at FF. See
+  the known limits below.
 
 Figures that rest on the buffer and index macros' typical-only views are
 estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +3.6 ps (SS), hold +6.5 ps (FF), 17,018 endpoints | slice-release-1 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | slice-release-1 | met |
-| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-release-1 | met |
-| slice IR drop | at most 1% | VDD 0.576%, VSS 0.555% (estimate: typical-only macro power) | slice-release-1 | met |
-| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-1 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 2 swapped to a faster flavour; 175 nets rerouted; setup +2.1 ps, hold +3.4 ps | slice-eco-release-1 | met |
-| top routing and whole sign-off | SIGNOFF PASS | 29 of 30 checks pass; the record failed on unit-signoff-6's cell area and setup slack, since renewed (unit-record-1); 0 router markers, 0 deck markers, LVS traced clean | unit-release-1 | open: release run |
-| top setup and hold, sign-off | no negative slack | setup +88.7 ps (SS), hold +10.8 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +88.8 and +10.8 | unit-release-1 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 33.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-release-1 | met |
-| top IR drop | at most 2% | VDD 1.997%, VSS 1.751% (estimate) | unit-release-1 | met |
-| ECO revision of the top | signed off around the revised slice | placement and slack pass: setup +88.9 ps, hold +10.8 ps; the release run was stopped before its checks; the staged ECO top passed (unit-eco-signoff-5) | unit-eco-record-1, unit-eco-release-1 | open: release run |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; the ECO revision +70.9 ps and +2.1 ps | flat-release-1, flat-eco-release-1 | met |
-| flow against sign-off | within 5 ps | base top: within 0.1 ps at SS and FF (release-1); ECO slice: the flow's -3.8 ps against the sign-off's -3.2 ps before the swap | unit-release-1, slice-eco-release-1 | met |
-| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions; the largest single port 8.2 ps (SS) | views-3 (`make model-check`) | met |
-| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-1, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-release-1 | met |
-| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | `scripts/check_floorplan.py`, slice-release-1 | met at placement |
-| SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-1 | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-1, flat-release-1 | met |
+| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +3.6 ps (SS), hold +6.5 ps (FF), 17,018 endpoints | slice-release-2 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | slice-release-2 | met |
+| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-release-2 | met |
+| slice IR drop | at most 1% | VDD 0.576%, VSS 0.555% (estimate: typical-only macro power) | slice-release-2 | met |
+| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-2 | met |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-2 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 2 swapped to a faster flavour; 175 nets rerouted; setup +2.1 ps, hold +3.4 ps | slice-eco-release-2 | met |
+| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, the record among them; 0 router markers, 0 deck markers, LVS traced clean | unit-release-2 | met |
+| top setup and hold, sign-off | no negative slack | setup +88.7 ps (SS), hold +10.8 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +88.8 and +10.8 | unit-release-2 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 33.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-release-2 | met |
+| top IR drop | at most 2% | VDD 1.997%, VSS 1.751% (estimate) | unit-release-2 | met |
+| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS at the release bars, 31 checks; setup +88.9 ps (SS), hold +10.8 ps (FF); placement, clock tree, ports and pins frozen; VDD 1.998% (estimate) | unit-eco-release-2 | met |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; the ECO revision +70.9 ps and +2.1 ps | flat-release-2, flat-eco-release-2 | met |
+| flow against sign-off | within 5 ps | base top: within 0.1 ps at SS and FF (release-1); ECO slice: the flow's -3.8 ps against the sign-off's -3.2 ps before the swap | unit-release-1, slice-eco-release-1 (the layouts of release-2) | met |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions; the largest single port 8.2 ps (SS) | views-4 (`make model-check`) | met |
+| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-2, `+test=sustained_workload` | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-release-2 | met |
+| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | `scripts/check_floorplan.py`, release-2 | met at placement |
+| SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-2 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
@@ -93,9 +97,8 @@ one change since, in the top's index reader for design review finding L4
 (commit 3c8ce85).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
-and 7,815 in the top, below the estimates at any depth. No design target is missed; what stays open
-is the release's record and runs above, so
-[signoff/pending](signoff/pending) is empty. The SDC sets
+and 7,815 in the top, below the estimates at any depth. No design target is
+missed, so [signoff/pending](signoff/pending) is empty. The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
@@ -169,7 +172,7 @@ Known limits of the layout and the flow:
   without their double-spacing rule, because the router reads some of their
   stored vias and segments as breaking it; a scratch check found no changed
   wire inside the rule's spacing, and nothing in the stage enforces it. The
-  sign-off counts 175 rerouted nets in slice-eco-release-1, and the
+  sign-off counts 175 rerouted nets in slice-eco-release-2, and the
   difference from the stage's count was not traced. The new gates load the
   ring inputs' nets, and a flavour swap after the ECO, two cells on the
   release build, keeps those paths above setup; it keeps no margin beyond
@@ -178,22 +181,23 @@ Known limits of the layout and the flow:
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins. The
   top's VDD drop is 0.003% inside its limit and its clock slew 1.8 ps inside
-  its limit (unit-release-1), so neither the grid nor the clock tree has
+  its limit (unit-release-2), so neither the grid nor the clock tree has
   room for change.
 - Flat timing's hold margin into the slices rests on the top's timing ECO,
   which repairs those paths through the slice's model to 25 ps and then routes
   every signal net of the top again; flat-5 found +13.8 ps there, and
-  flat-release-1 +2.1 ps into u_slice3, on the release build's slice.
-- `make views` and `make model-check` ran on the release build (views-3),
-  not on a signed-off top: the tops' release runs are still open. The unit's
+  flat-release-2 +2.1 ps into u_slice3, on the release build's slice.
+- `make views` and `make model-check` ran on the release build (views-4),
+  whose tops unit-release-2 and unit-eco-release-2 signed off. The unit's
   late and early models read in place of the unit give each port group's
   worst slack within 8 ps of the unit's own at SS and 5 ps at FF in both
   revisions; the largest single port differs by 8.2 ps (ring_cmd_wdata[26]
   setup at SS), since the check judges groups. The rest is the input drivers'
   transition, which single-valued setup and hold times cannot follow.
 - A whole `make -j3 signoff` from an empty build takes about seven hours
-  here, longer than a session's six hours of landing time; the two tops'
-  sign-offs, 1 h 47 min each, cannot run side by side in 47 GB.
+  here, so release 1.0 rests on two makes in one build folder (release-1 from empty, release-2);
+  the two tops' sign-offs, 1 h 30 min to 1 h 50 min each, cannot run side by
+  side in 47 GB.
 
 ## Layout of the repository
 
