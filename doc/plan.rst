@@ -234,9 +234,53 @@ derate adds 5% of the slice's tree in flat timing. The rest was not traced.
 Both levels' timing accounts for the skew, and flat timing passes with it.
 
 Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
-link output stage, the header and mask registers and the ring nodes. Every gate
+link output stage, the header and mask registers, the ring nodes and each
+memory macro's clock pins. Every gate
 enable includes the reset, so that a gated register still sees clock edges
 while its reset is active.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The memory macros' models charge their full clock-pin energy on every rising
+edge, whether or not the macro is enabled: 1.345 pJ on each of a buffer
+macro's two clock pins, which at 1.06 GHz is 2.85 mW a pin and 45.6 mW for the
+eight buffer macros of a slice. Each macro clock therefore has a gate of its
+own, inside the memory wrapper, that lets an edge through only in a cycle that
+uses the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - gate
+     - enable
+   * - buffer bank b, lane l, ``wclk``
+     - ``u_back/u_buffer/g_bank[b].g_lane[l].u_ram/u_write_gate``
+     - the staged write enable of bank b
+   * - buffer bank b, lane l, ``rclk``
+     - ``u_back/u_buffer/g_bank[b].g_lane[l].u_ram/u_read_gate``
+     - the staged read enable of bank b
+   * - index bank k, ``clk``
+     - ``u_index_ramk/u_gate``
+     - ``memory_enable[k]`` of the index writer
+
+Each enable is the register that also drives the macro's own enable pin
+(``wen_in``, ``ren_in`` or ``ce_in``). A macro does nothing on an edge with that
+pin low, so the gated macro stores and reads exactly what the free-running one
+did, and every port is unchanged cycle for cycle. The macros hold no state that
+reset clears, and reset clears the enable registers, so the gates need no reset
+term in their enables. In shift mode the test enable (``scan_en``) opens every
+gate, as before.
+
+The gate sits just outside its macro's halo, beside the pin it drives, and
+takes the place of the macro's clock buffer: its clock pin hangs on the tree so
+that the macro pin still leads the registers that launch into the macro by
+45 ps at FF. The enable register is on the register tree, so its path to the
+gate has the period less the uncertainty, the gate's lead over that register
+(about 75 ps plus the gate's own delay at SS) and the gate's setup, about
+800 ps for one register and a wire. The timing runs check it against the
+gate's own propagated clock arrival.
 
 Scan
 ~~~~

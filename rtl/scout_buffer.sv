@@ -83,6 +83,7 @@ module scout_buffer #(
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       scout_buffer_ram u_ram (
         .clk           (core_clk),
+        .scan_en       (scan_en),
         .write_enable  (staged_write_enable[bank]),
         .write_address (staged_write_address),
         .write_data    (staged_write_data[64*lane +: 64]),

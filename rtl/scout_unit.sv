@@ -431,6 +431,7 @@ module scout_unit (
 
   scout_index_ram u_index_ram0 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .enable    (memory_enable[0]),
     .write     (memory_write),
     .address   (memory_address),
@@ -440,6 +441,7 @@ module scout_unit (
 
   scout_index_ram u_index_ram1 (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .enable    (memory_enable[1]),
     .write     (memory_write),
     .address   (memory_address),

@@ -24,6 +24,11 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+# Power, and the static drop computed from it, over the sustained window of the workload run: reset and the drain
+# at the end are left out
+workload = "+test=sustained_workload +seed=1"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 
 [[goal]]
 figure = "bench_sustained_slots_per_crossing"
@@ -34,3 +39,8 @@ min = 44.0
 figure = "die_area_um2"
 min = 11700.0
 max = 11750.0
+
+# Release 1.1: power of the slice at TT over that window
+[[goal]]
+figure = "power_mw"
+max = 40.0

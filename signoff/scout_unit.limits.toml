@@ -51,6 +51,11 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeram7_2048x39 = 2.5
+# Power, and the static drop computed from it, over the sustained window of the workload run: reset and the drain
+# at the end are left out
+workload = "+test=sustained_workload +seed=1"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 
 [[goal]]
 figure = "bench_sustained_slots_per_crossing"
@@ -60,3 +65,8 @@ min = 44.0
 [[goal]]
 figure = "die_area_um2"
 max = 193800.0
+
+# Release 1.1: power of the whole unit, its four slices included, at TT over that window
+[[goal]]
+figure = "power_mw"
+max = 175.0
