@@ -34,6 +34,9 @@ fourstate:
 trace-compare:
 	bash tests/trace/run.sh
 
+gating:
+	bash tests/gating/run.sh
+
 # Placement checks of the landing
 early: ci-place synth-unit
 	signoff run $(SLICE_CONFIG) --early build/scout_slice/3_1_place_gp.odb --out build/signoff/slice_early
@@ -42,7 +45,7 @@ early: ci-place synth-unit
 check-floorplan: ci-place
 	python3 scripts/check_floorplan.py build/scout_slice/3_1_place_gp.odb
 
-test: bench mutants coverage early check-floorplan fourstate trace-compare
+test: bench mutants coverage early check-floorplan fourstate trace-compare gating
 	@echo "all landing checks passed"
 
 place: place-slice place-unit
@@ -116,6 +119,7 @@ own-checks-layout:
 	openroad -no_init -exit -db build/scout_unit/6_final.odb scripts/vt_share.tcl || failed="$$failed vt-unit"; \
 	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
 	bash tests/trace/run.sh || failed="$$failed trace-compare"; \
+	bash tests/gating/run.sh || failed="$$failed gating"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # Hand-off views of both levels, each revision in its own folder with a manifest
@@ -131,5 +135,5 @@ model-check: views
 	bash scripts/unit_model_check.sh $(HANDOFF)/eco build/model_check/eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "model check failed:$$failed"; exit 1; fi
 
-.PHONY: help bench mutants coverage fourstate trace-compare early check-floorplan test place signoff own-checks own-checks-flat \
+.PHONY: help bench mutants coverage fourstate trace-compare gating early check-floorplan test place signoff own-checks own-checks-flat \
 	own-checks-layout views model-check

@@ -287,3 +287,84 @@ first version sent a marker after every gap beat.
        waiting on one credit. The index receiver places the stream after
        each reset. In ``+test=index_one_credit`` the reader resumes at bx 0
        of orbit 7, and that orbit's marker follows once. Closed.
+
+Review of the macro clock gates
+-------------------------------
+
+The macro clock gates (see the plan, Macro clock gates) were reviewed from the
+requirements, the plan and the RTL change by a reviewer who did not write it.
+The first five rows are the common cases, which hold. The ``gating`` check
+(``tests/gating/run.sh``) compares the gated memories with the original ungated
+wrappers in Icarus, four-state and cycle by cycle, at buffer depths 128, 256
+and 512 and for both index banks, on directed cases and 20,000 random cycles
+for each of three seeds, and checks that each macro clock pin pulses exactly
+in the cycles whose enable, or the scan enable, is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Back-to-back writes across a bank boundary (address 127 then 128, and
+       255 then 256 at depth 512). Each bank's gate takes its own staged enable
+       bit, so bank 0 pulses on the first edge and bank 1 on the next, the edges
+       at which each macro's ``wen_in`` is high. Holds.
+     - none
+     - none needed
+     - ``gating`` directed case; the trace comparison
+   * - M2
+     - A read and a write of one bank in one cycle, also at one address. The
+       two ports have separate gates and enable registers and both pulse on the
+       same edge; the read returns the old word, as before. Holds.
+     - none
+     - none needed
+     - ``gating`` directed case
+   * - M3
+     - A core reset in mid-traffic (1, 3 and 43 cycles and random lengths). A
+       write staged on the edge before the reset is still pulsed and written;
+       in reset the enables are 0 and the free-running macro did nothing
+       either. Holds.
+     - none
+     - none needed
+     - ``gating`` directed and random cases; ``+test=reset_traffic``
+   * - M4
+     - The first access after reset. The enable rises on the first edge after
+       the release and the pin pulses on the next, the edge with the macro's
+       enable high. Holds.
+     - none
+     - none needed
+     - ``gating`` directed case
+   * - M5
+     - Scan shift, with ``scan_en`` held, toggled every cycle and in reset. The
+       test enable opens every gate, so every pin pulses in every cycle as
+       before. Holds.
+     - none
+     - none needed
+     - ``gating`` directed case; the scan shift simulation of the layouts
+   * - M6
+     - The wrapper's ICGx1 drives a macro clock pin (25 fF) directly: 385 ps of
+       slew at SS against the kit's 320 ps limit, and 83 ps of delay at FF
+       against 25 ps for the BUFx12 it replaced, so no tree net was early enough
+       for the 45 ps lead and every gated pin fell back to the root buffer.
+     - high
+     - The clock stage makes each macro gate an ICGx5 (85 ps at SS, 37 ps at FF)
+       beside its pin.
+     - slew and hold in the slice's and the top's sign-off
+   * - M7
+     - The plan said the macros are charged on every rising edge; the kit's
+       Liberty charges 1.345 pJ on both edges, which the 2.85 mW a pin assumes.
+     - low
+     - Wording fixed.
+     - none (document)
+   * - M8
+     - The plan listed the macro gates among the gates and still said every
+       gate enable includes the reset; the macro gates have no reset term.
+     - low
+     - The sentence now covers the gates in front of registers, and the macro
+       gates' section says why they need none.
+     - ``gating`` reset cases

@@ -235,17 +235,17 @@ Both levels' timing accounts for the skew, and flat timing passes with it.
 
 Clock gates are behind ``scout_clock_gate`` and cover the write staging, the
 link output stage, the header and mask registers, the ring nodes and each
-memory macro's clock pins. Every gate
-enable includes the reset, so that a gated register still sees clock edges
-while its reset is active.
+memory macro's clock pins. Every enable of a gate in front of registers
+includes the reset, so that a gated register still sees clock edges while its
+reset is active.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
-The memory macros' models charge their full clock-pin energy on every rising
-edge, whether or not the macro is enabled: 1.345 pJ on each of a buffer
-macro's two clock pins, which at 1.06 GHz is 2.85 mW a pin and 45.6 mW for the
-eight buffer macros of a slice. Each macro clock therefore has a gate of its
+The memory macros' models charge their full clock-pin energy on every clock
+edge, whether or not the macro is enabled: 1.345 pJ on each rising and each
+falling edge of a buffer macro's two clock pins, which at 1.06 GHz is 2.85 mW a
+pin and 45.6 mW for the eight buffer macros of a slice. Each macro clock therefore has a gate of its
 own, inside the memory wrapper, that lets an edge through only in a cycle that
 uses the port:
 
@@ -274,7 +274,9 @@ term in their enables. In shift mode the test enable (``scan_en``) opens every
 gate, as before.
 
 The gate sits just outside its macro's halo, beside the pin it drives, and
-takes the place of the macro's clock buffer: its clock pin hangs on the tree so
+takes the place of the macro's clock buffer. The clock stage makes it an
+ICGx5, since the wrapper's ICGx1 gives 385 ps of slew at SS on a macro clock
+pin against the kit's 320 ps limit. Its clock pin hangs on the tree so
 that the macro pin still leads the registers that launch into the macro by
 45 ps at FF. The enable register is on the register tree, so its path to the
 gate has the period less the uncertainty, the gate's lead over that register
