@@ -35,7 +35,20 @@ proc launch_arrival {inst} {
     return $earliest
 }
 
-# The clock pins named for each master leave the tree while it is built, so that it balances the registers alone.
+# The clock gate that drives an instance's clock pin alone, or "" where the pin is on the tree itself
+proc pin_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set gate [$other getInst]
+        if {[string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} { return $gate }
+    }
+    return ""
+}
+
+# The clock pins named for each master leave the tree while it is built, so that it balances the registers alone. A
+# pin behind a clock gate of its own stays on the gate, and the gate's clock pin leaves the tree instead.
 proc detach_clock_pins {clock_pins} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -43,11 +56,34 @@ proc detach_clock_pins {clock_pins} {
         if {![dict exists $clock_pins $master]} continue
         foreach pin [dict get $clock_pins $master] {
             set iterm [$inst findITerm $pin]
+            set gate [pin_gate $iterm]
+            if {$gate ne ""} { set iterm [$gate findITerm CLK] }
             lappend detached $iterm
             $iterm disconnect
         }
     }
     return $detached
+}
+
+# A macro's clock gate goes just outside the macro's halo at the edge nearest the pin that it drives.
+proc place_beside_pin {cell pin} {
+    set macro [[$pin getInst] getBBox]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    set halo [dbu $::macro_halo]
+    set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] \
+        [expr {[$macro yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set location [list [expr {[$macro xMin] - $halo - $width}] [expr {$y - $height / 2}]] }
+        1 { set location [list [expr {[$macro xMax] + $halo}] [expr {$y - $height / 2}]] }
+        2 { set location [list [expr {$x - $width / 2}] [expr {[$macro yMin] - $halo - $height}]] }
+        3 { set location [list [expr {$x - $width / 2}] [expr {[$macro yMax] + $halo}]] }
+    }
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
 }
 
 # The smallest margin of the instances' leads over the leads wanted for their masters
@@ -79,7 +115,9 @@ proc macro_lead {launch pin} {
     return [expr {$launch - [pin_arrival $pin max fast]}]
 }
 
-# Each macro's clock pins get a buffer of their own beside them. Its input goes to the latest net of the built tree
+# Each macro's clock pins get a buffer of their own beside them, or, behind a clock gate of their own, the gate goes
+# beside them and takes the buffer's place. The wrapper's ICGx1 gives 384 ps of slew at SS on a macro clock pin, so
+# such a gate becomes macro_clock_gate, which drives it about as fast as the buffer. The buffer's or gate's input goes to the latest net of the built tree
 # that leaves the macro at least lead ps plus 10 ps to spare ahead of its launching registers (their earliest
 # arrival against the macro's latest, at the fast corner), trying the nets of a level from the nearest. Where no
 # tree net is early enough, it goes to a root buffer of the macros on the clock port's net, ahead of the tree, whose
@@ -116,30 +154,45 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
     [$macro_root findITerm A] connect $root
     [$macro_root findITerm Y] connect $macro_net
 
+    # One hanging point for each macro's ungated pins and one for each gate
     set pins_of {}
     foreach iterm $clock_pins { dict lappend pins_of [[$iterm getInst] getName] $iterm }
     set on_root {}
-    set drivers {}
+    set hung {}
     set index 0
     dict for {name iterms} $pins_of {
         set inst [$block findInst $name]
-        set box [[lindex $iterms 0] getBBox]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set driver $inst
+            set input [$driver findITerm CLK]
+            set macro_pin ""
+            foreach sink [[[$driver findITerm GCLK] getNet] getITerms] {
+                if {[$sink isInputSignal]} { set macro_pin $sink }
+            }
+            set inst [$macro_pin getInst]
+            $driver swapMaster [[ord::get_db] findMaster $::macro_clock_gate]
+            place_beside_pin $driver $macro_pin
+        } else {
+            set macro_pin [lindex $iterms 0]
+            set box [$macro_pin getBBox]
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_buffer_$index"]
+            $driver setLocation [$box xMin] [$box yMin]
+            $driver setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "macro_clock_$index"]
+            $net setSigType CLOCK
+            [$driver findITerm Y] connect $net
+            foreach iterm $iterms { $iterm connect $net }
+            set input [$driver findITerm A]
+            incr index
+        }
+        set box [$macro_pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_buffer_$index"]
-        $driver setLocation [$box xMin] [$box yMin]
-        $driver setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "macro_clock_$index"]
-        $net setSigType CLOCK
-        [$driver findITerm Y] connect $net
-        foreach iterm $iterms { $iterm connect $net }
-        dict set drivers $name $driver
-        incr index
 
         set launch [launch_arrival $inst]
         set lead [dict get $leads [[$inst getMaster] getName]]
-        set pin_name [[[lindex $iterms 0] getMTerm] getName]
-        set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin_name"]
+        set pin_name [[$macro_pin getMTerm] getName]
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == $pin_name"]
         set ranked {}
         foreach tap $taps {
             lassign $tap tap_net time points
@@ -149,27 +202,38 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
                 set gap [expr {abs($point_x - $x) + abs($point_y - $y)}]
                 if {$distance eq "" || $gap < $distance} { set distance $gap }
             }
-            lappend ranked [list $tap_net [expr {round($time / 5.0)}] $distance]
+            lappend ranked [list $tap_net [expr {round($time / 5.0)}] $distance $time]
         }
         set ranked [lsort -integer -increasing -index 2 $ranked]
-        set ranked [lrange [lsort -integer -decreasing -index 1 $ranked] 0 23]
+        set ranked [lsort -integer -decreasing -index 1 $ranked]
+
+        # A gate takes 37 ps at FF to its pin and its wire from the tap some more, so each trial measures the delay
+        # from the tap to the pin, and later trials skip the nets that it leaves too late.
         set chosen ""
+        set tried 0
+        set to_pin 0.0
         foreach candidate $ranked {
-            [$driver findITerm A] connect [lindex $candidate 0]
+            lassign $candidate tap_net bucket distance time
+            if {$time > $launch - $lead - 10 - $to_pin} continue
+            if {[incr tried] > 24} break
+            $input connect $tap_net
             set offset [macro_lead $launch $pin]
             if {$offset >= $lead + 10} {
-                set chosen [lindex $candidate 0]
+                set chosen $tap_net
                 break
             }
-            [$driver findITerm A] disconnect
+            $input disconnect
+            set delay [expr {$launch - $offset - $time}]
+            if {$tried == 1 || $delay < $to_pin} { set to_pin $delay }
         }
         if {$chosen eq ""} {
             set chosen $macro_net
-            [$driver findITerm A] connect $macro_net
+            $input connect $macro_net
             set offset [macro_lead $launch $pin]
-            lappend on_root $inst
+            lappend on_root [list $inst $input $pin $lead]
         }
-        puts [format "clock: %s hung on %s, %.1f ps ahead of its registers" $name [$chosen getName] $offset]
+        puts [format "clock: %s/%s hung on %s through %s, %.1f ps ahead of its registers" [$inst getName] $pin_name \
+            [$chosen getName] [[$input getInst] getName] $offset]
     }
 
     if {![llength $on_root]} {
@@ -181,7 +245,8 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
     # Repeaters on the root buffer's long net, then delay cells as needed
     repair_clock_nets
     estimate_parasitics -placement
-    set margin [smallest_margin $on_root $leads]
+    set root_macros [lsort -unique [lmap hanging $on_root { lindex $hanging 0 }]]
+    set margin [smallest_margin $root_macros $leads]
     puts [format "clock: macros on the root buffer lead by %.1f ps over their targets" $margin]
     for {set delays 0} {$margin < 10} {incr delays} {
         if {$delays == 16} { error "clock: sixteen delay cells leave the macros $margin ps short of their leads" }
@@ -195,32 +260,31 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         [$delay findITerm Y] connect $net
         set tree_roots [list [$delay findITerm A]]
         estimate_parasitics -placement
-        set margin [smallest_margin $on_root $leads]
+        set margin [smallest_margin $root_macros $leads]
         puts [format "clock: with %d delay cells ahead of the register tree the macros lead by %.1f ps over their targets" \
             [expr {$delays + 1}] $margin]
     }
 
     # Those that the shared delay left well ahead of their targets get delay cells of their own.
     set trims 0
-    foreach inst $on_root {
-        set driver [dict get $drivers [$inst getName]]
-        set margin [smallest_margin [list $inst] $leads]
+    foreach hanging $on_root {
+        lassign $hanging inst input pin lead
+        set margin [expr {[macro_lead [launch_arrival $inst] $pin] - $lead}]
         while {$margin > 25 && $trims < 64} {
-            set feed [[$driver findITerm A] getNet]
+            set feed [$input getNet]
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "macro_clock_delay_$trims"]
-            $delay setLocation {*}[inst_centre $driver]
+            $delay setLocation {*}[inst_centre [$input getInst]]
             $delay setPlacementStatus PLACED
             set net [odb::dbNet_create $block "macro_clock_delay_${trims}_out"]
             $net setSigType CLOCK
-            [$driver findITerm A] disconnect
+            $input disconnect
             [$delay findITerm A] connect $feed
             [$delay findITerm Y] connect $net
-            [$driver findITerm A] connect $net
+            $input connect $net
             incr trims
-            estimate_parasitics -placement
-            set margin [smallest_margin [list $inst] $leads]
+            set margin [expr {[macro_lead [launch_arrival $inst] $pin] - $lead}]
         }
-        puts [format "clock: %s leads by %.1f ps over its target" [$inst getName] $margin]
+        puts [format "clock: %s leads by %.1f ps over its target" [get_full_name $pin] $margin]
     }
 }
 

@@ -49,6 +49,9 @@ proc clone_clock_gates {span size master} {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set output [$inst findITerm GCLK]
         set net [$output getNet]
+        # An index macro's own gate hangs with its macro.
+        set sinks [clock_sinks $net]
+        if {[llength $sinks] == 1 && [[[[lindex $sinks 0 0] getInst] getMaster] isBlock]} continue
         set groups [sink_groups [clock_sinks $net] $span $size]
         $inst swapMaster [[ord::get_db] findMaster $master]
         set gate $inst
