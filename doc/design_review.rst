@@ -352,8 +352,10 @@ in the cycles whose enable, or the scan enable, is high.
        against 25 ps for the BUFx12 it replaced, so no tree net was early enough
        for the 45 ps lead and every gated pin fell back to the root buffer.
      - high
-     - The clock stage makes each macro gate an ICGx5 (85 ps at SS, 37 ps at FF)
-       beside its pin.
+     - The clock stage makes each macro gate an ICGx8DC (LVT, 36 ps at SS,
+       19 ps at FF to the pin) beside its pin. A first try with an ICGx5 (RVT,
+       71 ps and 36 ps) left the far lanes' gates without an early enough tree
+       net and put five delay cells in front of the register tree.
      - slew and hold in the slice's and the top's sign-off
    * - M7
      - The plan said the macros are charged on every rising edge; the kit's

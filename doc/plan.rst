@@ -275,8 +275,10 @@ gate, as before.
 
 The gate sits just outside its macro's halo, beside the pin it drives, and
 takes the place of the macro's clock buffer. The clock stage makes it an
-ICGx5, since the wrapper's ICGx1 gives 385 ps of slew at SS on a macro clock
-pin against the kit's 320 ps limit. Its clock pin hangs on the tree so
+ICGx8DC (LVT), since the wrapper's ICGx1 gives 385 ps of slew at SS on a macro
+clock pin against the kit's 320 ps limit. The ICGx8DC reaches the pin in
+19 ps at FF and 36 ps at SS, against 25 ps and 42 ps for the BUFx12 that it
+replaces, so the macros can hang on the same tree nets as before. Its clock pin hangs on the tree so
 that the macro pin still leads the registers that launch into the macro by
 45 ps at FF. The enable register is on the register tree, so its path to the
 gate has the period less the uncertainty, the gate's lead over that register

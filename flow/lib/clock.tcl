@@ -117,13 +117,13 @@ proc macro_lead {launch pin} {
 
 # Each macro's clock pins get a buffer of their own beside them, or, behind a clock gate of their own, the gate goes
 # beside them and takes the buffer's place. The wrapper's ICGx1 gives 384 ps of slew at SS on a macro clock pin, so
-# such a gate becomes macro_clock_gate, which drives it about as fast as the buffer. The buffer's or gate's input goes to the latest net of the built tree
-# that leaves the macro at least lead ps plus 10 ps to spare ahead of its launching registers (their earliest
-# arrival against the macro's latest, at the fast corner), trying the nets of a level from the nearest. Where no
-# tree net is early enough, it goes to a root buffer of the macros on the clock port's net, ahead of the tree, whose
-# long net then gets repeaters. If that is still short, delay cells go in front of the whole register tree, one at
-# a time, so that the registers' skew stays as built. A lead far beyond the target would break the hold of the
-# macros' read data.
+# such a gate becomes macro_clock_gate, which drives it at least as fast as the buffer. The buffer's or gate's input
+# goes to the latest net of the built tree that leaves the macro at least lead ps plus 10 ps to spare ahead of its
+# launching registers (their earliest arrival against the macro's latest, at the fast corner), trying the nets of a
+# level from the nearest. Where no tree net is early enough, it goes to a root buffer of the macros on the clock
+# port's net, ahead of the tree, whose long net then gets repeaters. If that is still short, delay cells go in front
+# of the whole register tree, one at a time, so that the registers' skew stays as built. A lead far beyond the
+# target would break the hold of the macros' read data.
 proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock_port] getNet]
@@ -207,7 +207,7 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         set ranked [lsort -integer -increasing -index 2 $ranked]
         set ranked [lsort -integer -decreasing -index 1 $ranked]
 
-        # A gate takes 37 ps at FF to its pin and its wire from the tap some more, so each trial measures the delay
+        # A gate takes 19 to 37 ps at FF to its pin and its wire from the tap some more, so each trial measures the delay
         # from the tap to the pin, and later trials skip the nets that it leaves too late.
         set chosen ""
         set tried 0
@@ -242,7 +242,17 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         return
     }
 
-    # Repeaters on the root buffer's long net, then delay cells as needed
+    # The root buffer goes to the middle of what it feeds, and the wire from the clock pin to it gets repeaters:
+    # left beside the tree's root, its net ran unbuffered to the far lanes and took 102 ps at FF.
+    set sum_x 0
+    set sum_y 0
+    set loads [lmap iterm [$macro_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    foreach iterm $loads {
+        lassign [inst_centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $macro_root setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     repair_clock_nets
     estimate_parasitics -placement
     set root_macros [lsort -unique [lmap hanging $on_root { lindex $hanging 0 }]]

@@ -51,7 +51,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set early_clock_pins {fakeregfile_128x64 {wclk rclk}}
 set clock_leads {fakeregfile_128x64 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_gate ICGx5_ASAP7_75t_R
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
 # Routing

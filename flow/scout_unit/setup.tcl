@@ -51,7 +51,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set early_clock_pins {fakeram7_2048x39 clk scout_slice core_clk}
 set clock_leads {fakeram7_2048x39 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_gate ICGx5_ASAP7_75t_R
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
 # Setup repair keeps the broadcast repeaters of the clock stage; its buffer removal had left a 292 um segment at
