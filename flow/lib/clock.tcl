@@ -212,6 +212,7 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         set chosen ""
         set tried 0
         set to_pin 0.0
+        if {[info exists ::macro_clock_tree_taps] && !$::macro_clock_tree_taps} { set ranked {} }
         foreach candidate $ranked {
             lassign $candidate tap_net bucket distance time
             if {$time > $launch - $lead - 10 - $to_pin} continue

@@ -82,10 +82,37 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
 }
 
+# The repair pads no endpoint fed straight from an input port whose net also feeds a setup-critical decoder, even on
+# a branch of its own (the ring inputs of the slice: hold -26.5 ps at FF with 133 ps of setup left at SS). Each
+# such endpoint gets buffers of its own, one a round, while its setup at the slow corner keeps 30 ps over the margin.
+proc pad_port_holds {margin setup_margin buffer} {
+    set padded 0
+    for {set round 0} {$round < 8} {incr round} {
+        set pins {}
+        foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 2000 \
+                -endpoint_path_count 1] {
+            if {![get_property [get_property $end startpoint] is_port]} continue
+            set pin [get_property $end endpoint]
+            if {[get_property $pin is_port]} continue
+            set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+            if {[sta::time_sta_ui $setup] < $setup_margin + 30} continue
+            lappend pins $pin
+        }
+        if {![llength $pins]} break
+        foreach pin $pins {
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell $buffer \
+                -buffer_name port_hold_$padded -net_name port_hold_net_$padded
+            incr padded
+        }
+    }
+    puts "eco: $padded buffers on hold endpoints at input ports"
+}
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -verbose
 split_hold_loads $hold_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
+pad_port_holds $hold_margin $setup_margin $hold_split_buffer
 
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {

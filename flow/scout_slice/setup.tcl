@@ -51,7 +51,12 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set early_clock_pins {fakeregfile_128x64 {wclk rclk}}
 set clock_leads {fakeregfile_128x64 45}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# ICGx8DC: 19 ps at FF from its clock pin to a buffer macro's, against 25 ps for a BUFx12 and 36 ps for an ICGx5
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
+# The gates hang on the macros' own root buffer, never on the register tree's nets: hung there, their wires to the
+# far lanes loaded the net that feeds the whole ungated register tree, which then ran 45 ps behind the gated
+# branches at FF and 50 ps ahead at SS, and closed the ring inputs' window from both sides.
+set macro_clock_tree_taps 0
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
 # Routing
