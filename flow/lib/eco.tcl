@@ -84,19 +84,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # The repair pads no endpoint fed straight from an input port whose net also feeds a setup-critical decoder, even on
 # a branch of its own (the ring inputs of the slice: hold -26.5 ps at FF with 133 ps of setup left at SS). Each
-# such endpoint gets buffers of its own, one a round, while its setup at the slow corner keeps 30 ps over the margin.
+# such endpoint gets buffers of its own, one a round, while its setup at the slow corner keeps 25 ps over the margin.
+# A path search frees the path ends of the one before, so the ends are read out before their setup is searched.
 proc pad_port_holds {margin setup_margin buffer} {
     set padded 0
     for {set round 0} {$round < 8} {incr round} {
-        set pins {}
+        set ends {}
         foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 2000 \
                 -endpoint_path_count 1] {
-            if {![get_property [get_property $end startpoint] is_port]} continue
-            set pin [get_property $end endpoint]
-            if {[get_property $pin is_port]} continue
+            lappend ends [list [get_property $end startpoint] [get_property $end endpoint]]
+        }
+        set pins {}
+        foreach end $ends {
+            lassign $end start pin
+            if {![get_property $start is_port] || [get_property $pin is_port]} continue
             set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
-            if {[sta::time_sta_ui $setup] < $setup_margin + 30} continue
-            lappend pins $pin
+            if {[sta::time_sta_ui $setup] >= $setup_margin + 25} { lappend pins $pin }
         }
         if {![llength $pins]} break
         foreach pin $pins {
