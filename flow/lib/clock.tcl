@@ -243,23 +243,55 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         return
     }
 
-    # The root buffer goes to the middle of what it feeds, and the wire from the clock pin to it gets repeaters:
-    # left beside the tree's root, its net ran unbuffered to the far lanes and took 102 ps at FF.
-    set sum_x 0
-    set sum_y 0
+    # The loads of the root buffer go in groups of at most macro_root_span um across, each with a root buffer of its
+    # own in its middle on the clock port's net, whose wires then get repeaters. One root buffer for all of them, in
+    # their middle, drove a star across the whole slice and left the far lanes 38 ps short of their lead at FF.
+    set span [dbu [expr {[info exists ::macro_root_span] ? $::macro_root_span : 1e6}]]
     set loads [lmap iterm [$macro_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    foreach iterm $loads {
-        lassign [inst_centre [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
+    set loads [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [inst_centre [$iterm getInst]] 0] }]]
+    set groups {}
+    set group {}
+    foreach load $loads {
+        if {[llength $group] && [lindex $load 1] - [lindex $group 0 1] > $span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
     }
-    $macro_root setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+        set driver $macro_root
+        if {$index > 0} {
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_root_$index"]
+            set net [odb::dbNet_create $block "macro_clock_root_net_$index"]
+            $net setSigType CLOCK
+            [$driver findITerm A] connect $root
+            [$driver findITerm Y] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign [inst_centre [[lindex $load 0] getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $driver setPlacementStatus PLACED
+        incr index
+    }
+    puts "clock: [llength $groups] root buffers for the macros on the root"
     repair_clock_nets
     estimate_parasitics -placement
     set root_macros [lsort -unique [lmap hanging $on_root { lindex $hanging 0 }]]
     set margin [smallest_margin $root_macros $leads]
     puts [format "clock: macros on the root buffer lead by %.1f ps over their targets" $margin]
-    for {set delays 0} {$margin < 10} {incr delays} {
+    # The repairs after the hanging move these leads up by 15 to 20 ps, so the delay cells stop at the bare lead.
+    for {set delays 0} {$margin < 0} {incr delays} {
         if {$delays == 16} { error "clock: sixteen delay cells leave the macros $margin ps short of their leads" }
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "register_clock_delay_$delays"]
         $delay setLocation {*}$location

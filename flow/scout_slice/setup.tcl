@@ -57,6 +57,8 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_L
 # far lanes loaded the net that feeds the whole ungated register tree, which then ran 45 ps behind the gated
 # branches at FF and 50 ps ahead at SS, and closed the ring inputs' window from both sides.
 set macro_clock_tree_taps 0
+# A root buffer of the macros serves at most two lanes (17 um apart).
+set macro_root_span 20
 set macro_clock_delay BUFx12_ASAP7_75t_L
 
 # Routing
