@@ -353,9 +353,11 @@ in the cycles whose enable, or the scan enable, is high.
        for the 45 ps lead and every gated pin fell back to the root buffer.
      - high
      - The clock stage makes each macro gate an ICGx8DC (LVT, 36 ps at SS,
-       19 ps at FF to the pin) beside its pin. A first try with an ICGx5 (RVT,
-       71 ps and 36 ps) left the far lanes' gates without an early enough tree
-       net and put five delay cells in front of the register tree.
+       19 ps at FF to the pin) beside its pin, hung on root buffers of the
+       macros' own (the plan's Macro clock gates). A first try with an ICGx5
+       (RVT, 71 ps and 36 ps) left the far lanes' gates without an early
+       enough tree net and put five delay cells in front of the register
+       tree.
      - slew and hold in the slice's and the top's sign-off
    * - M7
      - The plan said the macros are charged on every rising edge; the kit's

@@ -278,13 +278,25 @@ takes the place of the macro's clock buffer. The clock stage makes it an
 ICGx8DC (LVT), since the wrapper's ICGx1 gives 385 ps of slew at SS on a macro
 clock pin against the kit's 320 ps limit. The ICGx8DC reaches the pin in
 19 ps at FF and 36 ps at SS, against 25 ps and 42 ps for the BUFx12 that it
-replaces, so the macros can hang on the same tree nets as before. Its clock pin hangs on the tree so
-that the macro pin still leads the registers that launch into the macro by
-45 ps at FF. The enable register is on the register tree, so its path to the
-gate has the period less the uncertainty, the gate's lead over that register
-(about 75 ps plus the gate's own delay at SS) and the gate's setup, about
-800 ps for one register and a wire. The timing runs check it against the
-gate's own propagated clock arrival.
+replaces.
+
+In the slice the gates hang on root buffers of their own, one for each pair
+of lanes, fed from the ``core_clk`` pin, and never on the register tree's
+nets. Hung there, their wires to the far lanes loaded the net that feeds the
+whole ungated register tree, which then ran 45 ps behind the gated branches
+at FF and 50 ps ahead at SS, and the ring inputs, which are timed against one
+register near the mean arrival, missed from both sides. Where the root
+buffers alone do not give the 45 ps lead at FF, delay cells go in front of the
+register tree. Each of them also costs the slice's port paths about 2.5 ps of
+on-chip variation at SS, since a port path has no common clock path to take
+credit for. The index macros' gates in the top hang like the index macros
+did, on the top's tree.
+
+The enable register is on the register tree, so its path to the gate has the
+period less the uncertainty, the gate's lead over that register (about 75 ps
+plus the gate's own delay at SS) and the gate's setup, about 800 ps for one
+register and a wire. The timing runs check it against the gate's own
+propagated clock arrival.
 
 Scan
 ~~~~

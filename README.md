@@ -20,6 +20,17 @@ database of the release build's top, which unit-release-2 signed off (runs/).*
 
 ## Status
 
+Release 1.1, in progress: each memory macro's clock is now gated by the
+macro's own enable (the plan's Macro clock gates), against the
+specification's new power goals of 40 mW for the slice and 175 mW for the
+unit over the sustained window of the workload. The RTL change passes the
+bench of both levels, the trace comparison, the four-state run and the new
+gating check, and was reviewed (design review, rows M1 to M8). Release 1.0's
+slice takes 66.56 mW over that window (slice-before-1). The 1.1 slice's
+layout and sign-off, the ECO revision, the top and release 1.1 itself are
+listed under Open below with their state; the figures in the table are still
+release 1.0's.
+
 Release 1.0 is made at commit a591c74 (release-2 in
 [runs/README.rst](runs/README.rst)): `make -j3 signoff SIGNOFF_FLAGS=--release`
 passed, with `SIGNOFF PASS` for all four configurations at the release bars and
