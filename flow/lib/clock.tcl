@@ -285,6 +285,7 @@ proc hang_macro_clocks {clock_pins clock_port leads buffer delay_cell} {
         incr index
     }
     puts "clock: [llength $groups] root buffers for the macros on the root"
+    estimate_parasitics -placement
     repair_clock_nets
     estimate_parasitics -placement
     set root_macros [lsort -unique [lmap hanging $on_root { lindex $hanging 0 }]]

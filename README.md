@@ -222,7 +222,7 @@ Known limits of the layout and the flow:
 | `designs/` | the design descriptions that the sign-off reads |
 | `doc/` | specification (`plan.rst`), interface and register map (`interface.rst`), integration notes (`integration.rst`), design review, layout picture and drop map |
 | `eco/` | the ECO revision's patch of the RTL, model and testbench, and its make rules |
-| `tests/` | four-state reset simulation, port-trace comparison, scan shift check |
+| `tests/` | four-state reset simulation, port-trace comparison, macro clock gating check, scan shift check |
 | `scripts/` | flat timing, scan shift, floorplan and scan targets check, SLVT share, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -238,9 +238,10 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command of every landing: `make test` from an empty build folder |
-| `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison |
+| `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison; the gating check |
 | `make place` | both levels through detailed placement |
-| `make -j3 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS=--release` makes the release runs, which compare their figures with `runs/signoff.csv`), and the project's own checks: scan shift, floorplan, SLVT share, four-state simulation and trace comparison beside the tops' runs (`build/signoff/own_layout.log`), flat timing after them (`build/signoff/own_flat.log`) |
+| `make -j3 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS=--release` makes the release runs, which compare their figures with `runs/signoff.csv`), and the project's own checks: scan shift, floorplan, SLVT share, four-state simulation, trace comparison and gating check beside the tops' runs (`build/signoff/own_layout.log`), flat timing after them (`build/signoff/own_flat.log`) |
+| `make gating` | the gated memory wrappers against the original ungated ones in Icarus, cycle by cycle, with each macro clock pin's pulses checked against its enable |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
 | `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
 | `make model-check` | the unit's late and early timing models read in place of the unit, against the unit's own port slack at SS and FF, within 8 ps at SS and 5 ps at FF |
