@@ -111,7 +111,12 @@ proc pad_port_holds {margin setup_margin buffer} {
     puts "eco: $padded buffers on hold endpoints at input ports"
 }
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options
+# The setup repair's rebuffering can stop on a net whose incremental global route misses a pin (RSZ-0074 on the
+# slice), so it runs again without buffering after such a stop.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_repair_options} message]} {
+    puts "eco: the setup repair stopped ($message), and runs again without buffering"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose -skip_buffering {*}$setup_repair_options
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 split_hold_loads $hold_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
