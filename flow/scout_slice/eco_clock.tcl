@@ -1,0 +1,2 @@
+# Port leaves of the routed tree, as in the top
+source flow/lib/eco_leaves.tcl
