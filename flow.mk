@@ -18,7 +18,7 @@ STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
-STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock.tcl flow/lib/eco_leaves.tcl
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_swap := $(FLOW_LIB) flow/lib/swap.tcl
 STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl flow/lib/extract.tcl
 
