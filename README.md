@@ -20,16 +20,31 @@ database of the release build's top, which unit-release-2 signed off (runs/).*
 
 ## Status
 
-Release 1.1, in progress: each memory macro's clock is now gated by the
-macro's own enable (the plan's Macro clock gates), against the
-specification's new power goals of 40 mW for the slice and 175 mW for the
-unit over the sustained window of the workload. The RTL change passes the
-bench of both levels, the trace comparison, the four-state run and the new
-gating check, and was reviewed (design review, rows M1 to M8). Release 1.0's
-slice takes 66.56 mW over that window (slice-before-1). The 1.1 slice's
-layout and sign-off, the ECO revision, the top and release 1.1 itself are
-listed under Open below with their state; the figures in the table are still
-release 1.0's.
+Release 1.1 is in progress and is not signed off. Each memory macro's clock
+is now gated by the macro's own enable (the plan's Macro clock gates), to meet
+the specification's new power goals over the sustained window of the workload:
+at most 40 mW for the slice and 175 mW for the unit. At this commit:
+
+- The RTL change passes the bench of both levels, the port-trace comparison,
+  the four-state run and the new gating check (`make gating`), and was
+  reviewed (design review, rows M1 to M8).
+- The slice built from this commit (slice-gate-6 in
+  [runs/README.rst](runs/README.rst)) meets the slice's power goal,
+  31.77 mW against 66.56 mW for release 1.0's slice (slice-before-1), with
+  a drop of 0.50% against 0.58%. Its whole sign-off passes every check but
+  one: `SIGNOFF FAIL scout_slice`, setup -6.6 ps at SS on two ring inputs into
+  the slice's node (listed in [signoff/pending](signoff/pending) with its
+  cause). Hold is +9.7 ps at FF and the clock checks pass.
+- Not yet run on the gated design: the ECO revision's sign-off (running when
+  this was written, see below), the top's flow and both tops' sign-offs, flat
+  timing, the unit's power, `make views` and release 1.1 itself. The power
+  figures are estimates (typical-only macro models), and the macros' saving
+  rests on those models' clock energy, which charges an idle edge as much as
+  an access; a compiled memory with its enable off draws less on an idle edge,
+  so on silicon the saving would be smaller.
+
+The figures in the table below are release 1.0's, from commit a591c74, which
+still builds release 1.0.
 
 Release 1.0 is made at commit a591c74 (release-2 in
 [runs/README.rst](runs/README.rst)): `make -j3 signoff SIGNOFF_FLAGS=--release`
@@ -57,12 +72,28 @@ same build at a591c74, whose changes from 589cf92 are documents and the
 record. Its content stamps found every layout stage up to date, so the four
 release runs read release-1's databases.
 
-Closed: every target of the specification; [signoff/pending](signoff/pending)
-is empty. Open: no single make from an empty folder has yet passed end to end.
-One takes about seven hours here (the slice's flow about 1 h, the top's
-2 h 20 min, a top's sign-off 1 h 30 min to 1 h 50 min, one after the other, as
-each takes about 30 GB of the 47), and release 1.0 rests on the two makes
+For release 1.0, every target of the specification was closed and the
+pending list was empty, but no single make from an empty folder passed end to
+end: one takes about seven hours here (the slice's flow about 1 h, the top's
+2 h 20 min, a top's sign-off 1 h 30 min to 1 h 50 min, one after the other,
+as each takes about 30 GB of the 47), and release 1.0 rests on the two makes
 above in one build folder.
+
+Open at this commit, for release 1.1:
+
+- The slice's setup at the ring inputs (-6.6 ps, pending). The miss is 47 ps
+  of skew at SS between the port budgets' reference register and the ring
+  node's leaf; the data path is the one release 1.0 closed.
+- The top with the gated index macros: its flow (the clock stage's code for
+  gated macros ran on the top only on a trial placement with an early slice
+  model), its sign-off, the unit's power against 175 mW, and the drop map.
+- The ECO revision on the new base slice and the ECO top.
+- From the review of 1.0, not yet worked: `u_slice3`'s late hang at FF, the
+  top's clock slew margin (58.2 ps at TT against 60), the ECO slice's count of
+  rerouted nets (175 at sign-off against the stage's 130 and 18 moved), and
+  routing only the repaired nets in the top's timing ECO.
+- Release 1.1 (`make signoff` with `--release`, `make views`,
+  `make model-check`).
 
 ### Release notes, 1.0
 
@@ -108,8 +139,9 @@ one change since, in the top's index reader for design review finding L4
 (commit 3c8ce85).
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
-and 7,815 in the top, below the estimates at any depth. No design target is
-missed, so [signoff/pending](signoff/pending) is empty. The SDC sets
+and 7,815 in the top, below the estimates at any depth. Release 1.0 missed no
+design target; the one miss of the gated slice stands in
+[signoff/pending](signoff/pending). The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
