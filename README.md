@@ -133,6 +133,8 @@ estimates.
 | SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-2 | met |
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
+| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates; release 1.0's slice 66.56 mW (estimates) | slice-gate-6, slice-before-1 | met on a slice that misses setup by 6.6 ps |
+| unit power, TT, sustained window (release 1.1) | at most 175 mW | not measured on the gated design | none yet | open |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
 one change since, in the top's index reader for design review finding L4
