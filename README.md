@@ -147,7 +147,19 @@ design target; the one miss of the gated slice stands in
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
-The testbench catches 30 of the 30 mutants that the sign-off draws: it flips
+Mutants that survive on the gated design, each changing no port: in the
+unit's draw of the landing run at 58fb4dc (29 of 30 caught), the test enable
+of one buffer macro's read gate inverted, which holds that gate open in
+functional mode, so the macro sees a clock edge in every cycle and does
+nothing on the extra edges, since its read enable is low; in the slice's draw
+of slice-gate-6 (29 of 30 caught, one set aside), `rst_n` stuck at 1 in the
+writer's entry gate enable, which keeps that gate shut during reset; no
+bench run shows a difference at the ports, and why was not traced. The gating check
+(`make gating`) counts every macro clock pulse and fails on a gate that opens
+more often (one of its six bad inputs), so the first of them is caught there;
+the sign-off's draw uses the top-level bench alone.
+
+In release 1.0 the testbench caught 30 of the 30 mutants that the sign-off drew: it flips
 stored bits in the index macro's simulation model, so the single-bit correction
 is exercised, and runs records that end at the next start after a full first
 beat, which reach the writer's CRC gate. The writer's queue bound is argued in
