@@ -3,35 +3,35 @@ scout_slice,bench_cycles,16491
 scout_slice,bench_sustained_from_ns,488
 scout_slice,bench_sustained_slots_per_crossing,44
 scout_slice,bench_sustained_to_ns,12450.4
-scout_slice,cell_area_um2,3321.64
+scout_slice,cell_area_um2,3312.47
 scout_slice,core_area_um2,11192.7
 scout_slice,die_area_um2,11730
 scout_slice,excepted_endpoints,0
 scout_slice,exceptions,1
-scout_slice,hold_slack_ns,0.002536
+scout_slice,hold_slack_ns,0.009701
 scout_slice,period_ns,0.943
-scout_slice,power_mw,65.4194
-scout_slice,setup_slack_ns,0.011032
-scout_slice,synth_cells,16541
-scout_slice,timed_endpoints,17018
-scout_slice,wire_length_um,157234
+scout_slice,power_mw,31.7708
+scout_slice,setup_slack_ns,-0.006571
+scout_slice,synth_cells,16528
+scout_slice,timed_endpoints,17050
+scout_slice,wire_length_um,158408
 scout_slice_eco,bench_cycles,16491
 scout_slice_eco,bench_sustained_from_ns,488
 scout_slice_eco,bench_sustained_slots_per_crossing,44
 scout_slice_eco,bench_sustained_to_ns,12450.4
-scout_slice_eco,cell_area_um2,3326.09
+scout_slice_eco,cell_area_um2,3316.92
 scout_slice_eco,core_area_um2,11192.7
 scout_slice_eco,die_area_um2,11730
 scout_slice_eco,eco_cells_added_or_moved,45
 scout_slice_eco,excepted_endpoints,0
 scout_slice_eco,exceptions,1
-scout_slice_eco,hold_slack_ns,0.002534
+scout_slice_eco,hold_slack_ns,0.001918
 scout_slice_eco,period_ns,0.943
-scout_slice_eco,power_mw,65.4457
-scout_slice_eco,setup_slack_ns,0.00208
-scout_slice_eco,synth_cells,16586
-scout_slice_eco,timed_endpoints,17022
-scout_slice_eco,wire_length_um,159586
+scout_slice_eco,power_mw,31.8047
+scout_slice_eco,setup_slack_ns,-0.007597
+scout_slice_eco,synth_cells,16573
+scout_slice_eco,timed_endpoints,17054
+scout_slice_eco,wire_length_um,160801
 scout_unit,bench_cycles,16491
 scout_unit,bench_sustained_from_ns,488
 scout_unit,bench_sustained_slots_per_crossing,44

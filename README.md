@@ -35,8 +35,11 @@ at most 40 mW for the slice and 175 mW for the unit. At this commit:
   one: `SIGNOFF FAIL scout_slice`, setup -6.6 ps at SS on two ring inputs into
   the slice's node (listed in [signoff/pending](signoff/pending) with its
   cause). Hold is +9.7 ps at FF and the clock checks pass.
-- Not yet run on the gated design: the ECO revision's sign-off (running when
-  this was written, see below), the top's flow and both tops' sign-offs, flat
+- The ECO revision on that slice (slice-eco-gate-6): `SIGNOFF FAIL
+  scout_slice_eco`, 27 checks pass, frozen placement and clock tree pass,
+  power 31.81 mW; setup -7.6 ps at SS on three endpoints of the same ring
+  inputs (pending).
+- Not yet run on the gated design: the top's flow and both tops' sign-offs, flat
   timing, the unit's power, `make views` and release 1.1 itself. The power
   figures are estimates (typical-only macro models), and the macros' saving
   rests on those models' clock energy, which charges an idle edge as much as
