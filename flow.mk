@@ -18,7 +18,7 @@ STAGE_SCRIPTS_place_gp := $(FLOW_LIB) flow/lib/place.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/place.tcl
 STAGE_SCRIPTS_cts := $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/route.tcl
-STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock.tcl
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_leaves.tcl flow/lib/extract.tcl flow/lib/clock.tcl
 STAGE_SCRIPTS_swap := $(FLOW_LIB) flow/lib/swap.tcl
 STAGE_SCRIPTS_final := $(FLOW_LIB) flow/lib/final.tcl flow/lib/extract.tcl
 
@@ -205,8 +205,8 @@ $(ECO_SLICE)/1_synth.inputs: build/scout_slice/1_synth.v flow/scout_slice/eco_ne
 $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/1_synth.inputs
 	$(call run_openroad,scout_slice_eco,flow/scout_slice/eco_netlist.tcl,1_synth)
 
-$(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl flow/scout_slice/eco_logic.tcl \
-		$(FLOW_LIB) flow/lib/extract.tcl $(ECO_SETUP) \
+$(ECO_SLICE)/5_2_eco.inputs: build/scout_slice/6_final.odb flow/scout_slice/eco.tcl flow/lib/eco_route.tcl \
+		flow/scout_slice/eco_logic.tcl $(FLOW_LIB) flow/lib/extract.tcl $(ECO_SETUP) \
 		$(wildcard constraints/scout_slice.*) $(wildcard constraints/scout_slice_eco.*) FORCE
 	$(stamp)
 $(ECO_SLICE)/5_2_eco.odb: $(ECO_SLICE)/5_2_eco.inputs

@@ -3,15 +3,36 @@ source flow/lib/open.tcl
 source flow/lib/checks.tcl
 if {![info exists setup_repair_options]} { set setup_repair_options {} }
 source flow/lib/extract.tcl
+source flow/lib/eco_route.tcl
 dict set stage_files eco 5_2_eco.odb
 # A block's own hold margin at its clock pin applies here alone (read_constraints).
 if {[info exists eco_block_hold_margin]} { set block_hold_margin $eco_block_hold_margin }
 open_stage route
+set block [ord::get_db_block]
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# Extraction writes every signal wire again without the router's patches, and the detailed router, started on such
+# wires, left hundreds of thousands of markers or stopped (DRT-0206). Each routed wire is kept in a copy on the
+# block and goes back onto its net once the extraction is read.
+set routed_wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set routed_wires [$net getName] $copy
+}
 extract_corners $build/5_2_eco_before.spef
+dict for {name wire} $routed_wires { $wire attach [$block findNet $name] }
 report_stage eco_before
+
+set cells_before [cell_connections $block]
+# The routed estimates that the route stage repaired to differ from extraction by some ps, most of all on hold at
+# the ports and behind clock gates, so the database is repaired again to the same margins.
+set setup_margin 5
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
 set clock_edits 0
 set clock_cells {}
 if {[file exists flow/$design/eco_clock.tcl]} { source flow/$design/eco_clock.tcl }
@@ -35,10 +56,6 @@ proc split_hold_loads {margin} {
     puts "eco: $split hold endpoints split from their nets' other loads"
 }
 
-# The routed estimates that the route stage repaired to differ from extraction by some ps, most of all on hold at
-# the ports and behind clock gates, so the database is repaired again to the same margins.
-set setup_margin 5
-set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
 set hold_split_buffer BUFx2_ASAP7_75t_[lindex $flavours 0]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -98,8 +115,9 @@ proc pad_port_holds {margin setup_margin buffer} {
         foreach end $ends {
             lassign $end start pin
             if {![get_property $start is_port] || [get_property $pin is_port]} continue
+            # The path's slack property is in the libraries' unit, ps, as the margins are.
             set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
-            if {[sta::time_sta_ui $setup] >= $setup_margin + 25} { lappend pins $pin }
+            if {$setup >= $setup_margin + 25} { lappend pins $pin }
         }
         if {![llength $pins]} break
         foreach pin $pins {
@@ -125,9 +143,9 @@ pad_port_holds $hold_margin $setup_margin $hold_split_buffer
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $routed_masters $name]} {
+    if {![dict exists $cells_before $name]} {
         lappend changed $inst
-    } elseif {[dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+    } elseif {[dict exists $routed_masters $name] && [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
         $inst setPlacementStatus PLACED
     }
@@ -139,24 +157,12 @@ dict for {name master} $routed_masters {
 }
 check_placement -verbose
 
-# Every signal wire is routed again along the incremental global route: the detailed router, started on the old
-# wires with the changed nets cut, left hundreds of thousands of markers on this database.
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
-
-# The incremental router reports congestion where the ECO cells sit over full edges; the detailed router
-# clears it locally.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
-
-detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+# Local route
+# The clock edits' cells are new, so their nets are routed again with the repairs'.
+puts "eco: [llength $changed] new or resized cells"
+set cells_after [cell_connections $block]
+set touched [touched_nets $cells_before $cells_after]
+route_touched_nets $block [nets_over_cells $block $cells_before $cells_after $touched]
 set fillers {}
 foreach flavour $flavours { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
 filler_placement $fillers

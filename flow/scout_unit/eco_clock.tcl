@@ -4,6 +4,7 @@
 # delay cells in front of its buffer, one at a time, while its latest port register stays eco_leaf_late ps or more
 # inside the mean. The ECO's repair and incremental route then take them in.
 source flow/lib/clock.tcl
+source flow/lib/eco_leaves.tcl
 set eco_leaf_early 33.0
 set eco_leaf_late 30.0
 set eco_leaf_delay BUFx4_ASAP7_75t_L
@@ -44,35 +45,15 @@ foreach net [$block getNets] {
     set misses [leaf_port_misses $net $ports $wanted_slow $wanted_fast]
     if {![llength $misses] || [tcl::mathfunc::min {*}$misses] >= -$eco_leaf_early} continue
     set before [tcl::mathfunc::min {*}$misses]
-    set input [$driver findITerm A]
     set delays 0
     while {$delays < 3} {
-        # Halfway along the feed, and at least 4 um from the leaf's buffer: a delay cell that the legaliser put
-        # beside it was joined by the router's patch alone, which extraction does not see.
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $eco_leaf_delay] [$driver getName]_eco_delay_$delays]
-        lassign [inst_centre $driver] x y
-        lassign [inst_centre [[$input getNet] getFirstDriverInst]] feed_x feed_y
-        set step_x [expr {($feed_x - $x) / 2}]
-        set step_y [expr {($feed_y - $y) / 2}]
-        if {abs($step_x) + abs($step_y) < [dbu 4.0]} { set step_x [expr {$step_x < 0 ? -[dbu 4.0] : [dbu 4.0]}] }
-        $delay setLocation [expr {round($x + $step_x)}] [expr {round($y + $step_y)}]
-        $delay setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block [$driver getName]_eco_delayed_$delays]
-        $delayed setSigType CLOCK
-        [$delay findITerm A] connect [$input getNet]
-        $input disconnect
-        [$delay findITerm Y] connect $delayed
-        $input connect $delayed
-        lappend clock_cells [$delay getName]
+        set delay [insert_leaf_delay $driver $delays $eco_leaf_delay]
         set trial [leaf_port_misses $net $ports $wanted_slow $wanted_fast]
         if {[tcl::mathfunc::max {*}$trial] > $eco_leaf_late} {
-            set feed [[$delay findITerm A] getNet]
-            $input disconnect
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $delayed
-            $input connect $feed
+            remove_leaf_delay $driver $delay
             break
         }
+        lappend clock_cells [$delay getName]
         set misses $trial
         incr delays
         incr clock_edits
