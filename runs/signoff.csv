@@ -3,18 +3,18 @@ scout_slice,bench_cycles,16491
 scout_slice,bench_sustained_from_ns,488
 scout_slice,bench_sustained_slots_per_crossing,44
 scout_slice,bench_sustained_to_ns,12450.4
-scout_slice,cell_area_um2,3312.47
+scout_slice,cell_area_um2,3312.71
 scout_slice,core_area_um2,11192.7
 scout_slice,die_area_um2,11730
 scout_slice,excepted_endpoints,0
 scout_slice,exceptions,1
-scout_slice,hold_slack_ns,0.009701
+scout_slice,hold_slack_ns,0.00834
 scout_slice,period_ns,0.943
-scout_slice,power_mw,31.7708
-scout_slice,setup_slack_ns,-0.006571
+scout_slice,power_mw,31.7742
+scout_slice,setup_slack_ns,0.004377
 scout_slice,synth_cells,16528
 scout_slice,timed_endpoints,17050
-scout_slice,wire_length_um,158408
+scout_slice,wire_length_um,158351
 scout_slice_eco,bench_cycles,16491
 scout_slice_eco,bench_sustained_from_ns,488
 scout_slice_eco,bench_sustained_slots_per_crossing,44

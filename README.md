@@ -28,17 +28,18 @@ at most 40 mW for the slice and 175 mW for the unit. At this commit:
 - The RTL change passes the bench of both levels, the port-trace comparison,
   the four-state run and the new gating check (`make gating`), and was
   reviewed (design review, rows M1 to M8).
-- The slice built from this commit (slice-gate-6 in
-  [runs/README.rst](runs/README.rst)) meets the slice's power goal,
-  31.77 mW against 66.56 mW for release 1.0's slice (slice-before-1), with
-  a drop of 0.50% against 0.58%. Its whole sign-off passes every check but
-  one: `SIGNOFF FAIL scout_slice`, setup -6.6 ps at SS on two ring inputs into
-  the slice's node (listed in [signoff/pending](signoff/pending) with its
-  cause). Hold is +9.7 ps at FF and the clock checks pass.
-- The ECO revision on that slice (slice-eco-gate-6): `SIGNOFF FAIL
-  scout_slice_eco`, 27 checks pass, frozen placement and clock tree pass,
-  power 31.81 mW; setup -7.6 ps at SS on three endpoints of the same ring
-  inputs (pending).
+- The slice is signed off at release 1.1's limits: `SIGNOFF PASS
+  scout_slice`, 28 checks (slice-gate-7 in [runs/README.rst](runs/README.rst),
+  built at f49916c), with setup +4.4 ps at SS, hold +8.3 ps at FF, drop
+  0.50%, and power 31.77 mW against the goal of 40 mW (release 1.0's slice:
+  66.56 mW, slice-before-1). The ring inputs' setup, which missed by 6.6 ps on
+  slice-gate-6, closes with a delay cell on the clock pin of the one register
+  that captured them late (the timing ECO's clock step), and the timing ECO
+  now routes only the nets that its edits touch (10.8 minutes against 22).
+- The ECO revision on that slice (slice-eco-gate-7): the pT-zero ECO stage
+  added 45 cells and cut and routed again 130 nets, with placement and clock
+  tree frozen. Its whole sign-off had passed 20 checks, slack and frozen among
+  them, and had not finished at this commit.
 - Not yet run on the gated design: the top's flow and both tops' sign-offs, flat
   timing, the unit's power, `make views` and release 1.1 itself. The power
   figures are estimates (typical-only macro models), and the macros' saving
@@ -84,17 +85,15 @@ above in one build folder.
 
 Open at this commit, for release 1.1:
 
-- The slice's setup at the ring inputs (-6.6 ps, pending). The miss is 47 ps
-  of skew at SS between the port budgets' reference register and the ring
-  node's leaf; the data path is the one release 1.0 closed.
 - The top with the gated index macros: its flow (the clock stage's code for
   gated macros ran on the top only on a trial placement with an early slice
   model), its sign-off, the unit's power against 175 mW, and the drop map.
-- The ECO revision on the new base slice and the ECO top.
-- From the review of 1.0, not yet worked: `u_slice3`'s late hang at FF, the
-  top's clock slew margin (58.2 ps at TT against 60), the ECO slice's count of
-  rerouted nets (175 at sign-off against the stage's 130 and 18 moved), and
-  routing only the repaired nets in the top's timing ECO.
+- The ECO top.
+- From the review of 1.0, not yet worked: `u_slice3`'s late hang at FF and
+  the top's clock slew margin (58.2 ps at TT against 60). Routing only the
+  touched nets in the timing ECO is in the flow for both levels
+  (`flow/lib/eco_route.tcl`) but has run on the slice only; the top's stage
+  time and the flat hold margin before and after are not yet measured.
 - Release 1.1 (`make signoff` with `--release`, `make views`,
   `make model-check`).
 
@@ -136,7 +135,7 @@ estimates.
 | SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-2 | met |
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
-| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates; release 1.0's slice 66.56 mW (estimates) | slice-gate-6, slice-before-1 | met on a slice that misses setup by 6.6 ps |
+| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates, on a slice with SIGNOFF PASS; release 1.0's slice 66.56 mW (estimates) | slice-gate-7, slice-before-1 | met |
 | unit power, TT, sustained window (release 1.1) | at most 175 mW | not measured on the gated design | none yet | open |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
@@ -232,8 +231,13 @@ Known limits of the layout and the flow:
   without their double-spacing rule, because the router reads some of their
   stored vias and segments as breaking it; a scratch check found no changed
   wire inside the rule's spacing, and nothing in the stage enforces it. The
-  sign-off counts 175 rerouted nets in slice-eco-release-2, and the
-  difference from the stage's count was not traced. The new gates load the
+  sign-off counts new nets and every existing net whose wires changed, the
+  stage only the nets that it cut: `scripts/trace_rerouted.py` on the
+  sign-off's two DEF files splits slice-eco-gate-6's 192 into 45 new nets, 85
+  existing nets that the stage cut and 62 neighbours that the detailed router
+  moved to clear markers beside the new wires, and slice-eco-gate-7's 150 into
+  45, 85 and 20. Release 1.0's 175 is 45 more than its stage's 130, which fits
+  the same split, but its databases were not traced. The new gates load the
   ring inputs' nets, and a flavour swap after the ECO, two cells on the
   release build, keeps those paths above setup; it keeps no margin beyond
   +2.1 ps. The ECO top keeps the base top's routing, and the
