@@ -19,19 +19,19 @@ scout_slice_eco,bench_cycles,16491
 scout_slice_eco,bench_sustained_from_ns,488
 scout_slice_eco,bench_sustained_slots_per_crossing,44
 scout_slice_eco,bench_sustained_to_ns,12450.4
-scout_slice_eco,cell_area_um2,3316.92
+scout_slice_eco,cell_area_um2,3317.15
 scout_slice_eco,core_area_um2,11192.7
 scout_slice_eco,die_area_um2,11730
 scout_slice_eco,eco_cells_added_or_moved,45
 scout_slice_eco,excepted_endpoints,0
 scout_slice_eco,exceptions,1
-scout_slice_eco,hold_slack_ns,0.001918
+scout_slice_eco,hold_slack_ns,0.001986
 scout_slice_eco,period_ns,0.943
-scout_slice_eco,power_mw,31.8047
-scout_slice_eco,setup_slack_ns,-0.007597
+scout_slice_eco,power_mw,31.808
+scout_slice_eco,setup_slack_ns,0.000872
 scout_slice_eco,synth_cells,16573
 scout_slice_eco,timed_endpoints,17054
-scout_slice_eco,wire_length_um,160801
+scout_slice_eco,wire_length_um,160742
 scout_unit,bench_cycles,16491
 scout_unit,bench_sustained_from_ns,488
 scout_unit,bench_sustained_slots_per_crossing,44

@@ -36,10 +36,10 @@ at most 40 mW for the slice and 175 mW for the unit. At this commit:
   slice-gate-6, closes with a delay cell on the clock pin of the one register
   that captured them late (the timing ECO's clock step), and the timing ECO
   now routes only the nets that its edits touch (10.8 minutes against 22).
-- The ECO revision on that slice (slice-eco-gate-7): the pT-zero ECO stage
-  added 45 cells and cut and routed again 130 nets, with placement and clock
-  tree frozen. Its whole sign-off had passed 20 checks, slack and frozen among
-  them, and had not finished at this commit.
+- The ECO revision on that slice is signed off too: `SIGNOFF PASS
+  scout_slice_eco`, 29 checks (slice-eco-gate-7), 45 cells added, 4 resized,
+  none moved, placement and clock tree frozen, 31.81 mW. Its margins are
+  thin: setup +0.9 ps at SS on the ring inputs, hold +2.0 ps at FF.
 - Not yet run on the gated design: the top's flow and both tops' sign-offs, flat
   timing, the unit's power, `make views` and release 1.1 itself. The power
   figures are estimates (typical-only macro models), and the macros' saving
