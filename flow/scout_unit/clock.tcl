@@ -177,7 +177,8 @@ proc gated_arrival {gate corner} {
 }
 
 # A clock pin that no tree net near it serves early enough is fed from beside the tree's root, on a net of its own
-# that gets repeaters like the tree's.
+# with a repeater every feed_spacing um.
+set feed_spacing 60.0
 proc feed_from_root {iterm clock_port delay_cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock_port] getNet]
@@ -191,6 +192,26 @@ proc feed_from_root {iterm clock_port delay_cell} {
     [$feed findITerm Y] connect $net
     $iterm disconnect
     $iterm connect $net
+
+    # Repeaters at most feed_spacing um of wire apart on the line from the root to the pin. Slice 3's feed, 430 um
+    # long with the resizer's three repeaters at 120 to 140 um, took 256 ps at SS and 196 ps at FF: its wires' delay,
+    # which varies less between the corners than a cell's, left the slice 28 ps later at FF than at SS against the
+    # registers, whose arrival is nearly all cells. Short segments make the feed's delay mostly cells, like the delay
+    # cells of the other feeds.
+    lassign [inst_centre $feed] x y
+    lassign [inst_centre [$iterm getInst]] target_x target_y
+    set length [expr {abs($target_x - $x) + abs($target_y - $y)}]
+    set repeaters [expr {int(ceil(double($length) / [dbu $::feed_spacing])) - 1}]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    estimate_parasitics -placement
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set repeater_x [microns [expr {round($x + ($target_x - $x) * $fraction)}]]
+        set repeater_y [microns [expr {round($y + ($target_y - $y) * $fraction)}]]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $delay_cell \
+            -location [list $repeater_x $repeater_y] -buffer_name ${name}_feed_repeater -net_name ${name}_feed_segment
+    }
+    puts "clock: $name fed from the root through $repeaters repeaters at $::feed_spacing um"
     # The resizer must see the edits made past it before it changes the netlist itself.
     estimate_parasitics -placement
     repair_clock_nets
@@ -568,6 +589,71 @@ estimate_parasitics -placement
 
 hang_macro_clocks $macro_clocks core_clk $clock_leads $macro_clock_buffer $macro_clock_delay
 # The hanging may take its unused root buffer out again past the resizer.
+estimate_parasitics -placement
+
+# The hanging takes the latest tree net that leaves a macro its lead, but the nets near a gated index macro are
+# far apart in time: its gate went on the tree's first level, 148.5 and 116.9 ps ahead of the registers at FF
+# against the 45 ps wanted, which the address and data paths into the macro paid at SS. Delay cells go in front of
+# such a gate's clock pin, one at a time, while its lead at FF is over twice macro_lead_spare ps beyond the wanted
+# and at least macro_lead_spare ps beyond it stay.
+set macro_lead_spare 15.0
+proc trim_macro_leads {leads delay_cell spare} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $leads $master] || $master in $::black_boxes} continue
+        set wanted [dict get $leads $master]
+        set launch [launch_arrival $inst]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [[$iterm getNet] getFirstDriverInst]
+            set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+            set delays 0
+            set lead [macro_lead $launch $pin]
+            while {$lead - $wanted > 2 * $spare && $delays < 16} {
+                set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] \
+                    [$driver getName]_lead_delay_$delays]
+                $delay setLocation {*}[inst_centre $driver]
+                $delay setPlacementStatus PLACED
+                set delayed [odb::dbNet_create $block [$driver getName]_lead_delayed_$delays]
+                $delayed setSigType CLOCK
+                [$delay findITerm A] connect [$input getNet]
+                $input disconnect
+                [$delay findITerm Y] connect $delayed
+                $input connect $delayed
+                set next [macro_lead $launch $pin]
+                if {$next - $wanted < $spare} {
+                    # One cell too many: the gate goes back on the net ahead of it.
+                    $input disconnect
+                    $input connect [[$delay findITerm A] getNet]
+                    odb::dbInst_destroy $delay
+                    odb::dbNet_destroy $delayed
+                    estimate_parasitics -placement
+                    break
+                }
+                set lead $next
+                incr delays
+            }
+            set slow_lead [expr {[pin_arrival_min_slow $inst] - [pin_arrival $pin max slow]}]
+            puts [format "clock: %s/%s with %d delay cells, leads its registers by %.1f ps at FF and %.1f ps at SS" \
+                [$inst getName] [get_property $pin lib_pin_name] $delays $lead $slow_lead]
+        }
+    }
+}
+# launch_arrival (flow/lib/clock.tcl) at the slow corner, kept here so that the slice's clock stage keeps its inputs
+proc pin_arrival_min_slow {inst} {
+    set earliest ""
+    foreach start [get_fanin -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] \
+            -startpoints_only -flat] {
+        if {[get_property $start is_port] || ![get_property $start is_register_clock]} continue
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $start]] getMaster] isBlock]} continue
+        set time [pin_arrival $start min slow]
+        if {$time ne "" && ($earliest eq "" || $time < $earliest)} { set earliest $time }
+    }
+    return $earliest
+}
+trim_macro_leads $clock_leads $macro_clock_delay $macro_lead_spare
+detailed_placement
 estimate_parasitics -placement
 
 # Broadcast inputs of the slices
