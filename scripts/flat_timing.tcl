@@ -345,14 +345,22 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
     if {[block_instance $name] ne ""} continue
     incr gates
     set behind {}
+    set macro_pins {}
     foreach pin [get_fanout -from [$gate find_pin GCLK] -flat] {
         set register [get_full_name [$pin instance]]
         if {[dict exists $core $register] && [dict get $clock_pins $register] eq [get_full_name $pin]} {
             dict set behind $register [dict get $core $register]
             dict set grouped $register 1
+        } elseif {[[[$pin instance] cell] name] in $macros && [dict exists [rise_arrivals $pin] core_clk]} {
+            # A memory macro's own gate clocks no register: its row gives the macro's clock pins.
+            dict set macro_pins [get_full_name $pin] [dict get [rise_arrivals $pin] core_clk]
         }
     }
-    arrival_row "  behind $name" [dict values $behind]
+    if {![dict size $behind] && [dict size $macro_pins]} {
+        arrival_row "  behind $name (macro pins)" [dict values $macro_pins]
+    } else {
+        arrival_row "  behind $name" [dict values $behind]
+    }
 }
 if {!$gates} { failure "no clock gate in $top outside the blocks" }
 
