@@ -32,20 +32,32 @@ at most 40 mW for the slice and 175 mW for the unit. At this commit:
   scout_slice`, 28 checks (slice-gate-7 in [runs/README.rst](runs/README.rst),
   built at f49916c), with setup +4.4 ps at SS, hold +8.3 ps at FF, drop
   0.50%, and power 31.77 mW against the goal of 40 mW (release 1.0's slice:
-  66.56 mW, slice-before-1). The ring inputs' setup, which missed by 6.6 ps on
-  slice-gate-6, closes with a delay cell on the clock pin of the one register
-  that captured them late (the timing ECO's clock step), and the timing ECO
-  now routes only the nets that its edits touch (10.8 minutes against 22).
+  66.56 mW, slice-before-1). The timing ECO routes only the nets that its
+  edits touch (10.8 minutes on the slice against 22).
 - The ECO revision on that slice is signed off too: `SIGNOFF PASS
   scout_slice_eco`, 29 checks (slice-eco-gate-7), 45 cells added, 4 resized,
   none moved, placement and clock tree frozen, 31.81 mW. Its margins are
   thin: setup +0.9 ps at SS on the ring inputs, hold +2.0 ps at FF.
-- Not yet run on the gated design: the top's flow and both tops' sign-offs, flat
-  timing, the unit's power, `make views` and release 1.1 itself. The power
-  figures are estimates (typical-only macro models), and the macros' saving
-  rests on those models' clock energy, which charges an idle edge as much as
-  an access; a compiled memory with its enable off draws less on an idle edge,
-  so on silicon the saving would be smaller.
+- The top with the gated index macros (unit-gate-2, 763d650) was built and
+  signed off once: `SIGNOFF FAIL scout_unit` on clock slew alone (61.9 ps at
+  TT against 60 at two port registers hung on a far leaf), 28 checks pass:
+  setup +76.7 ps at SS, hold +9.5 ps at FF, port registers within 32.9 ps of
+  the mean (limit 47.15), VDD drop 0.97% (1.0: 1.997%), and 142.44 mW
+  against the goal of 175 mW (1.0: 281.4 mW over the whole run). The
+  timing ECO's clock step now moves such a register to a near leaf; that
+  layout is not yet signed off (see Open).
+- Slice 3's late hang at FF came from its 430 um feed, whose delay was
+  mostly wire: the feed now has a repeater every 60 um, and flat hold into
+  the four slices at FF is +14.0 to +18.3 ps after the top's timing ECO
+  (1.0: +2.1 ps into slice 3); its boundary skew at FF is +44.3 ps against
+  +16.1 to +32.6 for the others (1.0: +56.2 against +20.7 to +26.3).
+- The top's timing ECO routes only the touched nets: 51 minutes with 6,453
+  of 19,624 nets routed again (1.0's stage: 1 h 40 min with a full reroute);
+  the whole top's flow from the placement took under 2 hours here.
+- All power and drop figures are estimates (typical-only macro models), and
+  the macros' saving rests on those models' clock energy, which charges an
+  idle edge as much as an access; a compiled memory with its enable off
+  draws less on an idle edge, so on silicon the saving would be smaller.
 
 The figures in the table below are release 1.0's, from commit a591c74, which
 still builds release 1.0.
@@ -85,17 +97,16 @@ above in one build folder.
 
 Open at this commit, for release 1.1:
 
-- The top with the gated index macros: its flow (the clock stage's code for
-  gated macros ran on the top only on a trial placement with an early slice
-  model), its sign-off, the unit's power against 175 mW, and the drop map.
-- The ECO top.
-- From the review of 1.0, not yet worked: `u_slice3`'s late hang at FF and
-  the top's clock slew margin (58.2 ps at TT against 60). Routing only the
-  touched nets in the timing ECO is in the flow for both levels
-  (`flow/lib/eco_route.tcl`) but has run on the slice only; the top's stage
-  time and the flat hold margin before and after are not yet measured.
+- The top's sign-off on the layout with the clock-slew move (the timing
+  ECO's clock step in `flow/scout_unit/eco_clock.tcl`), and the ECO top's
+  sign-off; neither was run in full at this commit (runs/README.rst says what
+  was).
+- Flat timing on the sign-offs' own extraction (it ran on the flow's
+  extraction: flat-gate-1).
 - Release 1.1 (`make signoff` with `--release`, `make views`,
-  `make model-check`).
+  `make model-check`): a release build from an empty folder has made both
+  slices' layouts and the top's clock stage at 763d650, equal bit for bit to
+  the ones signed off or built here.
 
 ### Release notes, 1.0
 
@@ -136,7 +147,7 @@ estimates.
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
 | slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates, on a slice with SIGNOFF PASS; release 1.0's slice 66.56 mW (estimates) | slice-gate-7, slice-before-1 | met |
-| unit power, TT, sustained window (release 1.1) | at most 175 mW | not measured on the gated design | none yet | open |
+| unit power, TT, sustained window (release 1.1) | at most 175 mW | 142.44 mW with the macro gates (estimate), on a layout whose sign-off failed clock slew alone; release 1.0: 281.38 mW over the whole run | unit-signoff-gate-2, unit-release-2 | met on that layout; the unit not yet signed off |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
 one change since, in the top's index reader for design review finding L4
