@@ -63,3 +63,72 @@ foreach net [$block getNets] {
         [$net getName] $delays $before [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
 }
 puts "eco: $clock_edits delay cells in front of early port leaves"
+
+# Far registers of a leaf
+# unit-gate-2's sign-off read 61.9 and 60.0 ps of clock slew at TT (limit 60) at two port registers of one leaf,
+# 89 and 107 um from its buffer and 9 and 19 um from another leaf's, where the clock stage had moved them for their
+# arrival. Their slew is mostly the wire's, 67.4 ps at SS by the flow's extraction. A register whose clock pin
+# sees more than eco_clock_slew ps at SS moves to the nearest leaf of its clock whose buffer stands within
+# eco_clock_reach um, if that leaf's own pins see at most eco_clock_slew / 2 ps and, for a port register, its port
+# registers lie within the port-leaf step's bounds about the mean. The moved pin has no extracted wire yet, so the
+# target leaf's own figures stand for it. Both leaves' nets are made again once the incremental route begins, as
+# the delay cells' are (clock_cells).
+set eco_clock_slew 60.0
+set eco_clock_reach 25.0
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf_leaf|far_sink_buffer)_} [$driver getName]]} continue
+    set clocks [lmap clock [get_property [get_pins [$driver getName]/Y] clocks] { get_name $clock }]
+    if {$clocks ne "core_clk"} continue
+    lappend leaves [list $net $driver [inst_centre $driver]]
+}
+proc sink_slews {net} {
+    set slews {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend slews [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    }
+    return $slews
+}
+set moved_registers 0
+foreach pin $registers {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $eco_clock_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set from [$iterm getNet]
+    lassign [inst_centre [$iterm getInst]] x y
+    set target ""
+    set nearest ""
+    foreach leaf $leaves {
+        lassign $leaf net driver centre
+        if {$net eq $from} continue
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$distance > [dbu $eco_clock_reach] || ($nearest ne "" && $distance >= $nearest)} continue
+        if {[tcl::mathfunc::max {*}[sink_slews $net]] > $eco_clock_slew / 2} continue
+        set misses [leaf_port_misses $net $ports $wanted_slow $wanted_fast]
+        if {[dict exists $ports [[$iterm getInst] getName]] && [llength $misses] && \
+                ([tcl::mathfunc::min {*}$misses] < -$eco_leaf_early || [tcl::mathfunc::max {*}$misses] > $eco_leaf_late)} {
+            continue
+        }
+        set target $leaf
+        set nearest $distance
+    }
+    if {$target eq ""} {
+        puts [format "eco: %s at %.1f ps of clock slew, no leaf within %.0f um to take it" [get_full_name $pin] $slew \
+            $eco_clock_reach]
+        continue
+    }
+    lassign $target net driver
+    $iterm disconnect
+    $iterm connect $net
+    foreach cell [list [$driver getName] [[$from getFirstDriverInst] getName]] {
+        if {$cell ni $clock_cells} { lappend clock_cells $cell }
+    }
+    incr moved_registers
+    incr clock_edits
+    puts [format "eco: %s at %.1f ps of clock slew moved from %s to %s, %.1f um from its buffer" [get_full_name $pin] \
+        $slew [$from getName] [$net getName] [microns $nearest]]
+}
+puts "eco: $moved_registers registers moved to a nearer leaf for their clock slew"
