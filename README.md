@@ -44,8 +44,9 @@ at most 40 mW for the slice and 175 mW for the unit. At this commit:
   setup +76.7 ps at SS, hold +9.5 ps at FF, port registers within 32.9 ps of
   the mean (limit 47.15), VDD drop 0.97% (1.0: 1.997%), and 142.44 mW
   against the goal of 175 mW (1.0: 281.4 mW over the whole run). The
-  timing ECO's clock step now moves such a register to a near leaf; that
-  layout is not yet signed off (see Open).
+  timing ECO's clock step now moves such a register to a near leaf; on its
+  first run (unit-gate-3) the move left the moved register 2.8 ps short of
+  hold at FF and the swap stage stopped, so that layout has no sign-off.
 - Slice 3's late hang at FF came from its 430 um feed, whose delay was
   mostly wire: the feed now has a repeater every 60 um, and flat hold into
   the four slices at FF is +14.0 to +18.3 ps after the top's timing ECO
@@ -97,10 +98,11 @@ above in one build folder.
 
 Open at this commit, for release 1.1:
 
-- The top's sign-off on the layout with the clock-slew move (the timing
-  ECO's clock step in `flow/scout_unit/eco_clock.tcl`), and the ECO top's
-  sign-off; neither was run in full at this commit (runs/README.rst says what
-  was).
+- The top's clock slew (61.9 ps at TT against 60 on unit-signoff-gate-2):
+  the timing ECO's register move (`flow/scout_unit/eco_clock.tcl`) ends
+  with hold -2.8 ps at FF on the moved register (unit-gate-3) and needs
+  its hold repaired on the moved pin's wire; then the top's and the ECO
+  top's sign-offs. Neither top is signed off at 1.1.
 - Flat timing on the sign-offs' own extraction (it ran on the flow's
   extraction: flat-gate-1).
 - Release 1.1 (`make signoff` with `--release`, `make views`,
