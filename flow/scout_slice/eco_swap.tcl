@@ -18,8 +18,9 @@ set setup_margin 2
 set hold_floor 2
 set fastest [lindex $flavours end]
 
+# The worst slack comes in seconds; a path's slack property is already in the libraries' unit, ps, as the margins are.
 proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
-proc end_slack {end} { sta::time_sta_ui [get_property $end slack] }
+proc end_slack {end} { get_property $end slack }
 # The worst setup path to an endpoint, a register pin or an output port, found again after every change
 proc path_to {name} {
     set end [get_pins -quiet $name]
