@@ -73,8 +73,12 @@ puts "eco: $clock_edits delay cells in front of early port leaves"
 # registers lie within the port-leaf step's bounds about the mean. The moved pin has no extracted wire yet, so the
 # target leaf's own figures stand for it. Both leaves' nets are made again once the incremental route begins, as
 # the delay cells' are (clock_cells).
+# On unit-gate-3 the hold repair, which timed the moved pin without its wire, left slice_data[767]_reg 2.8 ps short of
+# hold at FF once the new wire was extracted, 12.8 ps under the repair's margin. So the clock pin of a moved register
+# is repaired against a hold uncertainty raised by eco_moved_hold_margin ps, more than that shortfall.
 set eco_clock_slew 60.0
 set eco_clock_reach 25.0
+set eco_moved_hold_margin 15.0
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -126,6 +130,7 @@ foreach pin $registers {
     foreach cell [list [$driver getName] [[$from getFirstDriverInst] getName]] {
         if {$cell ni $clock_cells} { lappend clock_cells $cell }
     }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $eco_moved_hold_margin}] $pin
     incr moved_registers
     incr clock_edits
     puts [format "eco: %s at %.1f ps of clock slew moved from %s to %s, %.1f um from its buffer" [get_full_name $pin] \
