@@ -37,6 +37,9 @@ trace-compare:
 gating:
 	bash tests/gating/run.sh
 
+index-link:
+	bash tests/index_link/run.sh
+
 # Placement checks of the landing
 early: ci-place synth-unit
 	signoff run $(SLICE_CONFIG) --early build/scout_slice/3_1_place_gp.odb --out build/signoff/slice_early
@@ -45,7 +48,7 @@ early: ci-place synth-unit
 check-floorplan: ci-place
 	python3 scripts/check_floorplan.py build/scout_slice/3_1_place_gp.odb
 
-test: bench mutants coverage early check-floorplan fourstate trace-compare gating
+test: bench mutants coverage early check-floorplan fourstate trace-compare gating index-link
 	@echo "all landing checks passed"
 
 place: place-slice place-unit

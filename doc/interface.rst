@@ -264,7 +264,7 @@ is under way, and from then on returned credits count. The index link works in
 the same way with ``IDX_CREDITS``, except that its credit pin is registered and
 an entry is read from the index memory only against a credit. There a returned
 credit is counted from cycle t+1, and a beat that was waiting for it leaves
-within six cycles. An orbit marker's first beat leaves only with two credits in
+within six cycles, or seven when its read meets the entry write. An orbit marker's first beat leaves only with two credits in
 hand, because its second beat follows directly, so ``IDX_CREDITS`` must be at
 least 2.
 
@@ -360,20 +360,35 @@ The second beat of an orbit marker always follows its first beat directly, so a
 receiver reads it as the orbit number and not as an entry.
 
 After a core reset the reader starts at crossing 0 of orbit 0, so the stream
-opens with the orbit marker of orbit 0.
+opens with the orbit marker of orbit 0, or, when the writer overwrites that
+entry before the marker leaves, with a gap beat and then the marker of the
+resume orbit.
 
-When the writer overwrites an entry that has not been sent (the reader is a
-whole orbit behind), the reader moves to the entry after the overwritten one. It
-then sends a gap beat before its next entry, with the bx of that entry and the
+An entry is read from the index memory five cycles before its beat leaves, and
+only against a credit in hand. A read finds the entry as long as it comes
+before the write cycle of the store that takes its address, which is the
+cycle before that store: so an entry whose address the store of the accepted
+start in cycle s takes is still sent, up to three cycles after the store, when
+its credit is at the pins by cycle s+7; with a later credit the store
+overwrites it first.
+
+When the writer overwrites an entry that has not been read (the reader is a
+whole orbit behind), the reader moves to the entry after the overwritten one.
+When the writer starts an orbit while the reader is still an orbit behind it,
+the reader also gives up the rest of its own orbit, and those entries count as
+skipped. The reader then sends a gap beat before its next entry, with the bx of that entry and the
 number of entries skipped since the last beat. If the writer overtakes again
 before the gap beat leaves, the pending gap beat takes the new resume bx and the
 sum of the skipped entries. When reading resumes in a later orbit than that of
 the last orbit marker sent, whatever the resume bx, the marker of the resume
 orbit follows the gap beat, and then the entries from the resume point on. If
 the writer overtakes again after the gap beat has left but before the marker,
-another gap beat comes first, so such a run of gap beats always ends with the
-marker and no entry comes between them. While credits come back one at a
-time, the marker waits for its two and later gap beats may go first. A gap that
+the marker still goes next, with the number of the orbit in which reading then
+resumes, and the new gap beat follows it; no entry comes between them. Later
+gap beats wait behind that marker while it waits for its two credits, so two
+credits always end such a run. Only a link that has not held two credits
+since ``IDX_CREDITS`` was loaded, below the minimum, sends its gap beats first
+and never the marker. A gap that
 resumes in the orbit of the last marker gets no marker, so that a link short of
 credits does not spend them on markers. A receiver therefore knows the orbit of every entry from the
 last marker and the last gap beat's resume bx, and never depends on the
@@ -503,7 +518,10 @@ writer within 8 cycles of the last beat at the top's pins.
 A ring frame takes two cycles through each slice, between registers at both
 ports, and one cycle through the top's node. A slice node whose frame has ``valid``
 high, ``done`` low and ``node`` equal to 1 performs the access, sets ``done``,
-and sets ``error`` for an unmapped register; a read puts the value in ``data``.
+and sets ``error`` for an unmapped register. A read frame comes from the
+master with data zero, and the node ORs the value into it. A write to
+``PT_ZERO_RULE`` applies from the beat at ``in_*`` in the cycle in which its
+frame is at ``ring_in_*``.
 Every slice passes ``node`` on less one (never below zero), so slice k serves
 node k+1 and the four slices are identical. The top's own node serves node 0
 ahead of slice 0.
@@ -595,7 +613,9 @@ Slice k, node k+1
      - RW
      - 0
      - write loads bits 7:0 as the link's credit count and starts counting
-       returns; read gives the count in bits 7:0 and bit 8 set once loaded
+       returns; read gives the count in bits 7:0 and bit 8 set once loaded; a
+       read gives the count of one cycle c of the command, which counts the
+       credits returned up to cycle c - 1 and the beats sent up to cycle c
    * - 0x03
      - ``BUFFER_FILL``
      - RO
@@ -748,6 +768,8 @@ Where requests meet
   to the written value plus one.
 * A write to ``PT_ZERO_RULE`` while a record is under way splits the record at
   the beat given in "Changing the rule" above.
-* A host write to ``LINK_CREDITS`` or ``IDX_CREDITS`` in the cycle in which a
-  beat leaves or a credit returns loads the written value; that cycle's beat
-  and credit are not counted.
+* Slice k's node loads a write to ``LINK_CREDITS`` on edge 6 + 2k after the
+  take, and the top's node ``IDX_CREDITS`` on edge 5. The credit at the pins
+  in the cycle before that edge is not counted, nor the beat at
+  ``link<k>_valid`` in that edge's cycle (at ``idx_valid``, in the cycle after
+  it).

@@ -8,6 +8,7 @@ package scout_model_pkg;
   localparam int ORBIT_CROSSINGS = 3564;
   localparam int START_SPACING = 26;
   localparam int STORE_DELAY = 10;
+  localparam int STORE_OVERLAP = 3;
   localparam int CREDIT_LIMIT = 255;
   localparam int GAP_LIMIT = 4095;
   localparam bit [7:0] HEADER_TYPE = 8'hC1;
@@ -209,6 +210,7 @@ package scout_model_pkg;
     string name = "";
     bit loaded = 0;
     int count = 0;
+    bit held_pair = 0;
     bit loading = 0;
     int loading_beats = 0;
     int loading_returns = 0;
@@ -226,6 +228,7 @@ package scout_model_pkg;
     function void reset(longint t);
       loaded = 0;
       count = 0;
+      held_pair = 0;
       loading = 0;
       value.reset_at(t, 0);
     endfunction
@@ -251,6 +254,7 @@ package scout_model_pkg;
       end
       if (!loaded) return;
       if (count < CREDIT_LIMIT) count++;
+      if (count > 1) held_pair = 1;
       value.add(t + 1, EVENT_SET, word());
     endfunction
 
@@ -272,6 +276,7 @@ package scout_model_pkg;
         fail($sformatf("%s: %0d beats left while %0d credits were being loaded", name, loading_beats, data[7:0]));
         count = 0;
       end
+      held_pair = count > 1;
       value.add(t, HOST_SET, word());
     endfunction
   endclass
@@ -750,6 +755,10 @@ package scout_model_pkg;
     bit marker_second = 0;
     bit gap_pending = 0;
     bit resume_marker = 0;
+    bit store_open = 0;
+    longint store_time = 0;
+    int store_crossing = 0;
+    int store_previous = -1;
     longint marker_orbit = -1;
     int skipped = 0;
     credit_c index_credit;
@@ -796,6 +805,7 @@ package scout_model_pkg;
       marker_second = 0;
       gap_pending = 0;
       resume_marker = 0;
+      store_open = 0;
       marker_orbit = -1;
       skipped = 0;
       index_credit.reset(cycle);
@@ -858,24 +868,36 @@ package scout_model_pkg;
     endfunction
 
     // Index writes up to cycle t, with the reader moved on where the writer overtakes it
+    // An entry read before the write cycle of the store at T still leaves, as late as T + STORE_OVERLAP, and the
+    // reader had moved past it when the store was judged. We cannot tell from the beats before it whether such a
+    // read was made, so we judge the store once those cycles have passed, or at an earlier control beat, which
+    // leaves only with no entry in flight. Beats up to cycle t are taken to be seen.
     function void apply_stores(longint t);
+      if (store_open && t >= store_time + STORE_OVERLAP) judge_store();
       while (stored + 1 < open_of.size() && open_of[stored + 1] + STORE_DELAY <= t) begin
         int address;
-        int previous;
+        if (store_open) judge_store();
         address = bx_of[stored];
-        previous = owner[address];
-        if (previous >= 0 && position <= previous) begin
-          if (verbose)
-            $display("cycle %0d: index write of crossing %0d (bx %0d) overtakes the reader at crossing %0d", t, stored,
-                     address, position);
-          skipped += previous + 1 - position;
-          position = previous + 1;
-          gap_pending = 1;
-          marker_sent = 0;
-        end
+        store_open = 1;
+        store_time = open_of[stored + 1] + STORE_DELAY;
+        store_crossing = stored;
+        store_previous = owner[address];
         owner[address] = stored;
         stored++;
+        if (t >= store_time + STORE_OVERLAP) judge_store();
       end
+    endfunction
+
+    function void judge_store();
+      store_open = 0;
+      if (store_previous < 0 || position > store_previous) return;
+      if (verbose)
+        $display("cycle %0d: index write of crossing %0d (bx %0d) overtakes the reader at crossing %0d", store_time,
+                 store_crossing, bx_of[store_crossing], position);
+      skipped += store_previous + 1 - position;
+      position = store_previous + 1;
+      gap_pending = 1;
+      marker_sent = 0;
     endfunction
 
     function int bx_at(int i);
@@ -893,9 +915,12 @@ package scout_model_pkg;
       bit want_last;
       now = cycle;
       apply_stores(cycle - 1);
+      if (store_open && !marker_second && data[4:0] == CONTROL_CODE) judge_store();
       index_credit.beat(cycle);
       if (verbose) $display("index link cycle %0d: %s (next crossing %0d, %0d stored, %0d credits)", cycle,
                             describe_index_beat(data, last), position, stored, index_credit.count);
+
+      // The marker owed after a gap beat goes ahead of any later gap beat, once the link has held two credits.
       if (marker_second) begin
         want = orbit_at(position);
         want_last = 1;
@@ -904,6 +929,10 @@ package scout_model_pkg;
         resume_marker = 0;
         marker_orbit = orbit_at(position);
         markers_checked++;
+      end else if (resume_marker && index_credit.held_pair) begin
+        want = {24'd0, 3'd1, CONTROL_CODE};
+        want_last = 0;
+        marker_second = 1;
       end else if (gap_pending) begin
         want = {12'((skipped > GAP_LIMIT) ? GAP_LIMIT : skipped), 12'(bx_at(position)), 3'd2, CONTROL_CODE};
         want_last = 0;
@@ -938,9 +967,7 @@ package scout_model_pkg;
                        describe_index_beat(data, last), describe_index_beat(want, want_last), position));
     endfunction
 
-    // Cycle since which the reader has had a stored entry to send, or a far future one. While a write
-    // is pending that will overwrite the reader's next entry, or start an orbit that the reader lags,
-    // the reader may hold that entry back, so it is not waiting then.
+    // Cycle since which the reader has had a stored entry to send, or a far future one
     function longint index_waiting_since(longint t);
       longint never;
       never = 64'sh3FFF_FFFF_FFFF_FFFF;
@@ -949,8 +976,6 @@ package scout_model_pkg;
       // An orbit marker leaves only with two credits in hand, since its beats go back to back.
       if ((resume_marker || (gap_pending == 0 && bx_at(position) == 0 && !marker_sent)) && index_credit.count < 2)
         return never;
-      if (stored + 1 < open_of.size() && open_of[stored + 1] <= t)
-        if (bx_of[stored] == 0 || owner[bx_of[stored]] >= position) return never;
       return open_of[position + 1] + STORE_DELAY;
     endfunction
 

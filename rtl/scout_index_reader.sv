@@ -2,14 +2,14 @@
 // in the cycles that the writer leaves free, correct it and queue it for the
 // index link, with an orbit marker ahead of each entry of bx 0 and after each
 // gap beat that resumes in a later orbit than the last marker. An entry is read
-// only against a credit held and never just before a write overtakes it, so its
-// beat leaves before that write. When the writer, a whole orbit ahead,
-// overwrites the entry that we would read next, we step past it and owe a gap
-// beat, which leaves after the entries already read and before anything else.
+// only against a credit held, and whenever the read still finds it, so an entry
+// read before the store that takes its address leaves after that store. When
+// the writer, a whole orbit ahead, overwrites the entry that we would read next,
+// we step past it and owe a gap beat, which leaves after the entries already
+// read and before anything but the marker of an earlier gap beat's orbit.
 module scout_index_reader (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        write_pending,
   input  logic        write_event,
   input  logic [11:0] write_bx,
   output logic        read_request,
@@ -55,6 +55,8 @@ module scout_index_reader (
   logic             skip_add;
   logic             gap_pending;
   logic             marker_pending;
+  logic             marker_due;
+  logic             pair_seen;
   logic             marker_second;
 
   logic             credit_q;
@@ -93,26 +95,24 @@ module scout_index_reader (
   assign entry_stored = (writer_lead == WRITER_SAME && read_bx <= written_bx)
                      || (writer_lead == WRITER_NEXT && !orbit_end);
 
-  // Overwrites
+  // Overwrites, judged in the write cycle against the entry to read next
   // The writer starting an orbit while we are still an orbit behind it would
   // leave us two behind, so we give up the rest of our orbit and take the next.
-  // write_bx holds the address from the start onwards, so the same terms tell
-  // during the whole wait for the write whether it will overtake us.
+  // Entries read during the wait for the write have moved read_bx on already.
   assign writer_orbit_start = write_bx == 12'd0;
   assign lapped = writer_orbit_start && writer_lead == WRITER_NEXT;
   assign overwrite = write_bx == read_bx
                   && (writer_lead == WRITER_NEXT || (writer_lead == WRITER_SAME && writer_orbit_start));
 
   // Reads
-  // An entry that a scheduled write will overtake is not read any more, because
-  // its beat could leave after the write. queued counts the entries read and not
-  // yet sent, and reserved adds the second marker beat once the first has gone.
-  // Both are kept as counters so that the read decision needs only small
-  // compares.
+  // The write cycle holds the macro's port, so a read waits one cycle there. A
+  // read in any earlier cycle finds the old word, since the macro takes the
+  // write in the cycle after. queued counts the entries read and not yet sent,
+  // and reserved adds the second marker beat once the first has gone. Both are
+  // kept as counters so that the read decision needs only small compares.
   assign credit_room = credit_count > 8'(reserved) || (returned && credit_count == 8'(reserved));
   assign queue_room = queued < 3'(QUEUE_DEPTH) || send_entry;
   assign read_request = !write_event
-                     && !(write_pending && (overwrite || lapped))
                      && !gap_pending
                      && !marker_pending
                      && entry_stored
@@ -247,13 +247,27 @@ module scout_index_reader (
     end
   end
 
+  // The marker of a gap beat's resume orbit goes before any later gap beat, so
+  // that two credits in hand are enough to end a run of overwrites. A link that
+  // has not held two credits since its load could never send that marker, so
+  // there the gap beats keep going first.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      marker_due <= 1'b0;
+    else if (send_gap && marker_pending)
+      marker_due <= 1'b1;
+    else if (send_marker_first)
+      marker_due <= 1'b0;
+  end
+
   // Beat choice
   assign drained = queued == 3'd0;
   assign control_allowed = drained && !write_event && !orbit_end && !orbit_step && !skip_add && !marker_second;
   assign send_marker_second = marker_second && credit_single;
   assign send_entry = queue_count != 3'd0 && credit_single;
-  assign send_gap = control_allowed && gap_pending && credit_single;
-  assign send_marker_first = control_allowed && !gap_pending && marker_pending && credit_pair;
+  assign send_gap = control_allowed && gap_pending && !(marker_due && pair_seen) && credit_single;
+  assign send_marker_first = control_allowed && marker_pending && (!gap_pending || (marker_due && pair_seen))
+                           && credit_pair;
   assign beat_sent = send_entry || send_gap || send_marker_first || send_marker_second;
 
   // Link output
@@ -288,6 +302,13 @@ module scout_index_reader (
   // that cycle may already use it.
   always_ff @(posedge core_clk) begin
     credit_q <= idx_credit;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || credit_load)
+      pair_seen <= 1'b0;
+    else if (credit_count > 8'd1)
+      pair_seen <= 1'b1;
   end
 
   assign returned = credit_enabled && credit_q;

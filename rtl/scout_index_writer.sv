@@ -15,7 +15,6 @@ module scout_index_writer (
   input  logic [11:0]     crossing_bx,
   input  logic            read_request,
   input  logic [11:0]     read_bx,
-  output logic            write_pending,
   output logic            write_event,
   output logic [11:0]     write_bx,
   output logic [1:0]      memory_enable,
@@ -90,7 +89,6 @@ module scout_index_writer (
       write_bx <= crossing_bx;
   end
 
-  assign write_pending = write_delay != 4'd0;
   assign write_event = write_delay == 4'd1;
 
   always_ff @(posedge core_clk) begin

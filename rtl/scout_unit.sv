@@ -98,7 +98,6 @@ module scout_unit (
   logic [6:0]             hop_done;
   logic [6:0]             hop_error;
 
-  logic                   write_pending;
   logic                   write_event;
   logic [11:0]            write_bx;
   logic                   read_request;
@@ -420,7 +419,6 @@ module scout_unit (
     .crossing_bx      (crossing_bx),
     .read_request     (read_request),
     .read_bx          (read_bx),
-    .write_pending    (write_pending),
     .write_event      (write_event),
     .write_bx         (write_bx),
     .memory_enable    (memory_enable),
@@ -452,7 +450,6 @@ module scout_unit (
   scout_index_reader u_index_reader (
     .core_clk      (core_clk),
     .rst_n         (core_reset_n),
-    .write_pending (write_pending),
     .write_event   (write_event),
     .write_bx      (write_bx),
     .read_request  (read_request),

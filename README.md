@@ -157,8 +157,7 @@ one change since, in the top's index reader for design review finding L4
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
 and 7,815 in the top, below the estimates at any depth. Release 1.0 missed no
-design target; the one miss of the gated slice stands in
-[signoff/pending](signoff/pending). The SDC sets
+design target. The SDC sets
 no clock-path slew limit, so the project has no clock slew script; the
 sign-off's clocks check judges slew at every clock pin.
 
