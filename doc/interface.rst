@@ -376,24 +376,24 @@ When the writer overwrites an entry that has not been read (the reader is a
 whole orbit behind), the reader moves to the entry after the overwritten one.
 When the writer starts an orbit while the reader is still an orbit behind it,
 the reader also gives up the rest of its own orbit, and those entries count as
-skipped. The reader then sends a gap beat before its next entry, with the bx of that entry and the
-number of entries skipped since the last beat. If the writer overtakes again
-before the gap beat leaves, the pending gap beat takes the new resume bx and the
-sum of the skipped entries. When reading resumes in a later orbit than that of
-the last orbit marker sent, whatever the resume bx, the marker of the resume
-orbit follows the gap beat, and then the entries from the resume point on. If
-the writer overtakes again after the gap beat has left but before the marker,
-the marker still goes next, with the number of the orbit in which reading then
-resumes, and the new gap beat follows it; no entry comes between them. Later
-gap beats wait behind that marker while it waits for its two credits, so two
-credits always end such a run. Only a link that has not held two credits
-since ``IDX_CREDITS`` was loaded, below the minimum, sends its gap beats first
-and never the marker. A gap that
-resumes in the orbit of the last marker gets no marker, so that a link short of
-credits does not spend them on markers. A receiver therefore knows the orbit of every entry from the
-last marker and the last gap beat's resume bx, and never depends on the
-skipped count, which saturates at 4095 and does not tell a short orbit. When
-the resume bx is 0, the marker is the orbit's own, so it is sent once.
+skipped. The reader then sends a gap beat before its next entry, with the bx of
+that entry and the number of entries skipped since the last beat. If the writer
+overtakes again before the gap beat leaves, the pending gap beat takes the new
+resume bx and the sum of the skipped entries. When reading resumes in a later
+orbit than that of the last orbit marker sent, whatever the resume bx, the
+marker of the resume orbit follows the gap beat, and then the entries from the
+resume point on. If the writer overtakes again after the gap beat has left but
+before the marker, the marker still goes next, with the number of the orbit in
+which reading then resumes, and the new gap beat follows it; no entry comes
+between them. Later gap beats wait behind that marker while it waits for its two
+credits, so two credits always end such a run. Only a link that has not held two
+credits since ``IDX_CREDITS`` was loaded, below the minimum, sends its gap beats
+first and never the marker. A gap that resumes in the orbit of the last marker
+gets no marker, so that a link short of credits does not spend them on markers.
+A receiver therefore knows the orbit of every entry from the last marker and the
+last gap beat's resume bx, and never depends on the skipped count, which
+saturates at 4095 and does not tell a short orbit. When the resume bx is 0, the
+marker is the orbit's own, so it is sent once.
 
 While ``idx_valid`` is low, ``idx_last`` is low and ``idx_data`` keeps its value.
 
