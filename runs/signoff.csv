@@ -36,19 +36,19 @@ scout_unit,bench_cycles,16491
 scout_unit,bench_sustained_from_ns,488
 scout_unit,bench_sustained_slots_per_crossing,44
 scout_unit,bench_sustained_to_ns,12450.4
-scout_unit,cell_area_um2,2599.82
+scout_unit,cell_area_um2,2536.82
 scout_unit,core_area_um2,191463
 scout_unit,die_area_um2,193776
 scout_unit,excepted_endpoints,338
 scout_unit,exceptions,10
-scout_unit,hold_slack_ns,0.009499
+scout_unit,hold_slack_ns,0.003457
 scout_unit,max_delays_ns,10.943
 scout_unit,period_ns,0.943
-scout_unit,power_mw,142.435
-scout_unit,setup_slack_ns,0.076717
-scout_unit,synth_cells,7781
-scout_unit,timed_endpoints,12920
-scout_unit,wire_length_um,396714
+scout_unit,power_mw,142.243
+scout_unit,setup_slack_ns,0.031391
+scout_unit,synth_cells,7675
+scout_unit,timed_endpoints,12928
+scout_unit,wire_length_um,392155
 scout_unit_eco,bench_cycles,16491
 scout_unit_eco,bench_sustained_from_ns,488
 scout_unit_eco,bench_sustained_slots_per_crossing,44

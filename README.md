@@ -16,52 +16,51 @@ with 34 memory macros.
 hardened blocks, the two index macros at the south centre, the top's own cells
 in grey, mostly the trigger input stages under the slices and the index logic
 between the macros. Drawn by `scripts/layout_picture.py` from the final
-database of the release build's top, which unit-release-2 signed off (runs/).*
+database of unit-reader-1 (0c8d0c6), which unit-signoff-7 signed off (runs/).*
 
 ## Status
 
-Release 1.1 is in progress and is not signed off. Each memory macro's clock
-is now gated by the macro's own enable (the plan's Macro clock gates), to meet
-the specification's new power goals over the sustained window of the workload:
-at most 40 mW for the slice and 175 mW for the unit. At this commit:
+Release 1.1 is in progress and is not signed off as a release. Each memory
+macro's clock is gated by the macro's own enable (the plan's Macro clock
+gates), to meet the specification's power goals over the sustained window of
+the workload: at most 40 mW for the slice and 175 mW for the unit. Since the
+last figures, the top's index reader was mended (0c8d0c6): an entry is read
+whenever the read still finds it, so an entry whose credit comes in time is no
+longer skipped, and the marker of a gap beat's resume orbit goes before later
+gap beats, so two credits end a run of overwrites on a slow receiver. The
+interface's Index link and Link protocol sections give the rules. The build
+folder was empty for these runs, so every stage of both levels was built again
+at 0c8d0c6 (runs/, "Index link mend: both levels again"). At this commit:
 
-- The RTL change passes the bench of both levels, the port-trace comparison,
-  the four-state run and the new gating check (`make gating`), and was
-  reviewed (design review, rows M1 to M8).
-- The slice is signed off at release 1.1's limits: `SIGNOFF PASS
-  scout_slice`, 28 checks (slice-gate-7 in [runs/README.rst](runs/README.rst),
-  built at f49916c), with setup +4.4 ps at SS, hold +8.3 ps at FF, drop
-  0.50%, and power 31.77 mW against the goal of 40 mW (release 1.0's slice:
-  66.56 mW, slice-before-1). The timing ECO routes only the nets that its
-  edits touch (10.8 minutes on the slice against 22).
-- The ECO revision on that slice is signed off too: `SIGNOFF PASS
-  scout_slice_eco`, 29 checks (slice-eco-gate-7), 45 cells added, 4 resized,
-  none moved, placement and clock tree frozen, 31.81 mW. Its margins are
-  thin: setup +0.9 ps at SS on the ring inputs, hold +2.0 ps at FF.
-- The top with the gated index macros (unit-gate-2, 763d650) was built and
-  signed off once: `SIGNOFF FAIL scout_unit` on clock slew alone (61.9 ps at
-  TT against 60 at two port registers hung on a far leaf), 28 checks pass:
-  setup +76.7 ps at SS, hold +9.5 ps at FF, port registers within 32.9 ps of
-  the mean (limit 47.15), VDD drop 0.97% (1.0: 1.997%), and 142.44 mW
-  against the goal of 175 mW (1.0: 281.4 mW over the whole run). The
-  timing ECO's clock step now moves such a register to a near leaf; on its
-  first run (unit-gate-3) the move left the moved register 2.8 ps short of
-  hold at FF and the swap stage stopped, so that layout has no sign-off.
-- Slice 3's late hang at FF came from its 430 um feed, whose delay was
-  mostly wire: the feed now has a repeater every 60 um, and flat hold into
-  the four slices at FF is +14.0 to +18.3 ps after the top's timing ECO
-  (1.0: +2.1 ps into slice 3); its boundary skew at FF is +44.3 ps against
-  +16.1 to +32.6 for the others (1.0: +56.2 against +20.7 to +26.3).
-- The top's timing ECO routes only the touched nets: 51 minutes with 6,453
-  of 19,624 nets routed again (1.0's stage: 1 h 40 min with a full reroute);
-  the whole top's flow from the placement took under 2 hours here.
+- The mended reader passes the locked bench (16 runs), the new index link bench
+  (`make index-link`, six runs, which fail on the previous reader), the
+  port-trace comparison of both revisions, and the landing checks (`.ci/run`
+  on a fresh clone of 0c8d0c6 with an empty HOME).
+- The slice is signed off: `SIGNOFF PASS scout_slice`, 28 checks
+  (slice-signoff-8), setup +4.4 ps at SS, hold +8.3 ps at FF, drop 0.50%,
+  31.77 mW against the goal of 40 mW (release 1.0's slice: 66.56 mW).
+- The ECO revision's slice is signed off: `SIGNOFF PASS scout_slice_eco`, 29
+  checks (slice-eco-signoff-6), 45 cells added, 6 swapped to a faster
+  flavour, none moved, 31.81 mW. Its flavour swap now reads path slack in the
+  right unit and swaps down to the last candidate; the margins stay thin,
+  setup +0.9 ps at SS on the ring inputs and hold +2.0 ps at FF, since the
+  remaining paths have no cell left to swap.
+- The top is signed off: `SIGNOFF PASS scout_unit`, 29 checks
+  (unit-signoff-7, layout unit-reader-1 at 0c8d0c6), setup +31.4 ps at SS,
+  hold +3.5 ps at FF, port registers within 26.6 ps of the mean (limit
+  47.15), clock slew 46.1 ps at TT (limit 60; 61.9 on unit-signoff-gate-2),
+  VDD drop 0.97%, and 142.24 mW against the goal of 175 mW (release 1.0:
+  281.4 mW over the whole run). The timing ECO's clock step moved five port
+  registers off a far leaf (74.8 ps of slew at SS) and repaired their hold
+  with 15 ps more uncertainty at the moved pins.
 - All power and drop figures are estimates (typical-only macro models), and
   the macros' saving rests on those models' clock energy, which charges an
   idle edge as much as an access; a compiled memory with its enable off
   draws less on an idle edge, so on silicon the saving would be smaller.
 
 The figures in the table below are release 1.0's, from commit a591c74, which
-still builds release 1.0.
+still builds release 1.0, but for the two power rows of release 1.1. The
+figures above come from 0c8d0c6's layouts (runs/).
 
 Release 1.0 is made at commit a591c74 (release-2 in
 [runs/README.rst](runs/README.rst)): `make -j3 signoff SIGNOFF_FLAGS=--release`
@@ -98,17 +97,19 @@ above in one build folder.
 
 Open at this commit, for release 1.1:
 
-- The top's clock slew (61.9 ps at TT against 60 on unit-signoff-gate-2):
-  the timing ECO's register move (`flow/scout_unit/eco_clock.tcl`) ends
-  with hold -2.8 ps at FF on the moved register (unit-gate-3) and needs
-  its hold repaired on the moved pin's wire; then the top's and the ECO
-  top's sign-offs. Neither top is signed off at 1.1.
-- Flat timing on the sign-offs' own extraction (it ran on the flow's
-  extraction: flat-gate-1).
-- Release 1.1 (`make signoff` with `--release`, `make views`,
-  `make model-check`): a release build from an empty folder has made both
-  slices' layouts and the top's clock stage at 763d650, equal bit for bit to
-  the ones signed off or built here.
+- The ECO revision's top on this layout: its sign-off ran beside the base
+  top's and was ended by the kernel's OOM killer (it ran at a raised OOM
+  score on purpose, so that the base top's run went on), so
+  `scout_unit_eco` has no sign-off at 0c8d0c6, and flat timing of the ECO
+  revision, which reads that run's folder, has not run.
+- Flat timing of the base revision on the sign-offs' own extraction, if the
+  record below the runs' table does not give it.
+- Release 1.1 (`make signoff` with `--release` from an empty folder,
+  `make views`, `make model-check`). The layouts here were built from an
+  empty folder by several makes at 0c8d0c6 (runs/), not by one
+  `make signoff`.
+- Thin margins: the ECO slice's setup +0.9 ps and hold +2.0 ps, the slice's
+  setup +4.4 ps, and the top's hold +3.5 ps at FF.
 
 ### Release notes, 1.0
 
@@ -148,12 +149,13 @@ estimates.
 | SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-2 | met |
 | cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
 | memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
-| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates, on a slice with SIGNOFF PASS; release 1.0's slice 66.56 mW (estimates) | slice-gate-7, slice-before-1 | met |
-| unit power, TT, sustained window (release 1.1) | at most 175 mW | 142.44 mW with the macro gates (estimate), on a layout whose sign-off failed clock slew alone; release 1.0: 281.38 mW over the whole run | unit-signoff-gate-2, unit-release-2 | met on that layout; the unit not yet signed off |
+| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates, on a slice with SIGNOFF PASS (0c8d0c6); release 1.0's slice 66.56 mW (estimates) | slice-signoff-8, slice-before-1 | met |
+| unit power, TT, sustained window (release 1.1) | at most 175 mW | 142.24 mW with the macro gates (estimate), on a unit with SIGNOFF PASS (0c8d0c6); release 1.0: 281.38 mW over the whole run | unit-signoff-7, unit-release-2 | met in the base revision; the ECO top not signed off at 1.1 |
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
-one change since, in the top's index reader for design review finding L4
-(commit 3c8ce85).
+changes since in the top's index reader, for design review finding L4
+(3c8ce85) and for the two faults of the index link (0c8d0c6), and the memory
+macros' clock gates of release 1.1.
 `BUFFER_DEPTH` stays at 256: at 512 each slice would hold 16 macros, against
 the 34 of the specification, and the first synthesis gave 16,541 cells a slice
 and 7,815 in the top, below the estimates at any depth. Release 1.0 missed no
@@ -194,6 +196,18 @@ After each reset the receiver finds the stream's opening marker and places the
 entries that follow. Two faults put by hand into copies of the reader (a
 marker sent on one credit, and a pending gap beat kept through a reset) pass
 every run of the earlier bench and fail these cases.
+
+The reader reads an entry whenever the read still finds it, up to the cycle
+before the write cycle of the store that takes its address, and the marker of
+a gap beat's resume orbit goes before later gap beats once the link has held
+two credits. `make index-link` runs the cases that the locked bench cannot
+pin down (tests/index_link): a credit in each cycle from the start to ten
+cycles after it, with the entry waiting alone or behind its marker, a lap with
+entries read before the write, and receivers that return each credit 24, 25
+or 30 cycles after its beat once the writer has lapped the reader. The locked
+bench's model takes, in the three cycles after a store, either the entry read
+before it or the gap beat, since it does not follow the reads, so the credit
+race of the new bench is the check of that case.
 
 The port-trace comparison runs two workloads on the original and the final RTL
 of both revisions: the sustained one, and one that runs short of link and index
@@ -250,9 +264,9 @@ Known limits of the layout and the flow:
   moved to clear markers beside the new wires, and slice-eco-gate-7's 150 into
   45, 85 and 20. Release 1.0's 175 is 45 more than its stage's 130, which fits
   the same split, but its databases were not traced. The new gates load the
-  ring inputs' nets, and a flavour swap after the ECO, two cells on the
-  release build, keeps those paths above setup; it keeps no margin beyond
-  +2.1 ps. The ECO top keeps the base top's routing, and the
+  ring inputs' nets, and a flavour swap after the ECO, six cells on
+  slice-eco-signoff-6, keeps those paths above setup; it keeps no margin
+  beyond +0.9 ps, because no cell is left to swap on them. The ECO top keeps the base top's routing, and the
   blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
   model of each slice as one current source at the middle of its M6 pins. The
@@ -287,7 +301,7 @@ Known limits of the layout and the flow:
 | `designs/` | the design descriptions that the sign-off reads |
 | `doc/` | specification (`plan.rst`), interface and register map (`interface.rst`), integration notes (`integration.rst`), design review, layout picture and drop map |
 | `eco/` | the ECO revision's patch of the RTL, model and testbench, and its make rules |
-| `tests/` | four-state reset simulation, port-trace comparison, macro clock gating check, scan shift check |
+| `tests/` | four-state reset simulation, port-trace comparison, macro clock gating check, index link cases, scan shift check |
 | `scripts/` | flat timing, scan shift, floorplan and scan targets check, SLVT share, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -303,10 +317,11 @@ is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command of every landing: `make test` from an empty build folder |
-| `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison; the gating check |
+| `make test` | testbench, coverage and mutants of both levels; the slice through global placement; the early sign-off of both levels; the floorplan check; the four-state simulation; the trace comparison; the gating check; the index link cases |
 | `make place` | both levels through detailed placement |
 | `make -j3 signoff` | both levels and the ECO revision from a clean build to GDS, the sign-off runs of all four configurations (each its own target, logged in `build/signoff/NAME.log`; the slices' runs go beside the top's flow, the tops' runs one after the other; `SIGNOFF_FLAGS=--release` makes the release runs, which compare their figures with `runs/signoff.csv`), and the project's own checks: scan shift, floorplan, SLVT share, four-state simulation, trace comparison and gating check beside the tops' runs (`build/signoff/own_layout.log`), flat timing after them (`build/signoff/own_flat.log`) |
 | `make gating` | the gated memory wrappers against the original ungated ones in Icarus, cycle by cycle, with each macro clock pin's pulses checked against its enable |
+| `make index-link` | the index link's cases of a credit racing the entry write, a lap and a slow receiver, in Verilator, on `rtl/` or on the RTL folder given to `tests/index_link/run.sh` |
 | `make eco-bench`, `make eco-trace` | the ECO revision's bench, and its port traces with the rule off against the original RTL |
 | `make views` | the hand-off views of both revisions, each in its own folder under `build/handoff` with a manifest: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels |
 | `make model-check` | the unit's late and early timing models read in place of the unit, against the unit's own port slack at SS and FF, within 8 ps at SS and 5 ps at FF |
