@@ -52,7 +52,10 @@ at 0c8d0c6 (runs/, "Index link mend: both levels again"). At this commit:
   VDD drop 0.97%, and 142.24 mW against the goal of 175 mW (release 1.0:
   281.4 mW over the whole run). The timing ECO's clock step moved five port
   registers off a far leaf (74.8 ps of slew at SS) and repaired their hold
-  with 15 ps more uncertainty at the moved pins.
+  with 15 ps more uncertainty at the moved pins. Flat timing of the base
+  revision on the sign-offs' own extraction passes both modes at SS and FF
+  (flat-reader-1): setup +31.4 ps, hold +3.5 ps, and +13.4 to +22.6 ps into
+  the slices at FF.
 - All power and drop figures are estimates (typical-only macro models), and
   the macros' saving rests on those models' clock energy, which charges an
   idle edge as much as an access; a compiled memory with its enable off
@@ -102,8 +105,6 @@ Open at this commit, for release 1.1:
   score on purpose, so that the base top's run went on), so
   `scout_unit_eco` has no sign-off at 0c8d0c6, and flat timing of the ECO
   revision, which reads that run's folder, has not run.
-- Flat timing of the base revision on the sign-offs' own extraction, if the
-  record below the runs' table does not give it.
 - Release 1.1 (`make signoff` with `--release` from an empty folder,
   `make views`, `make model-check`). The layouts here were built from an
   empty folder by several makes at 0c8d0c6 (runs/), not by one
