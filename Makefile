@@ -75,8 +75,10 @@ $(SIGNOFF_RUNS)/%.status: FORCE
 $(SIGNOFF_RUNS)/slice_full.status: final-slice
 # The ECO revision's runs read the patched sources and the ECO netlist of the slice as well
 $(SIGNOFF_RUNS)/slice_eco.status: eco-slice eco-rtl eco-synth
-$(SIGNOFF_RUNS)/unit_full.status: final-unit eco-unit
-$(SIGNOFF_RUNS)/unit_eco.status: eco-unit eco-rtl eco-synth | $(SIGNOFF_RUNS)/unit_full.status
+# A top's run reads its slice's power and verdict from that slice's sign-off folder, which the slice's run empties at
+# its start, so the top's run waits for it
+$(SIGNOFF_RUNS)/unit_full.status: final-unit eco-unit | $(SIGNOFF_RUNS)/slice_full.status
+$(SIGNOFF_RUNS)/unit_eco.status: eco-unit eco-rtl eco-synth | $(SIGNOFF_RUNS)/unit_full.status $(SIGNOFF_RUNS)/slice_eco.status
 
 # The project's own checks, each a target of its own with a status file like the runs': those on the layouts and the
 # RTL go beside the tops' sign-offs as soon as the flow has built what they read; flat timing reads the sign-offs'
