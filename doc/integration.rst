@@ -56,20 +56,19 @@ that mean.
      - mean arrival at the top's registers, SS
      - mean arrival, FF
    * - ``core_clk``
-     - 550.4 ps (spread 90.4 ps)
-     - 353.2 ps (spread 66.2 ps)
+     - 643.4 ps (spread 64.8 ps)
+     - 409.6 ps (spread 53.4 ps)
    * - ``ring_clk``
-     - 175.0 ps
-     - 116.1 ps
+     - 180.7 ps
+     - 120.6 ps
 
 These are the latest arrivals from the pin with the 5% late derate, from flat
-timing of the release build's layout (flat-release-1, base revision; the
-release run flat-release-2 timed the same layout). The
-registers at the ports lie within 36.1 ps of the ``core_clk`` mean at SS and
-34.0 ps at FF. Each slice's
-registers arrive later than the top's registers that drive its inputs, by the
-boundary skew below. Both levels' timing accounts for it, and the chip sees
-none of it at the unit's ports.
+timing of the present layout (flat-reader-1, base revision, on the sign-offs'
+own extraction). The registers at the ports lie within 29.2 ps of the
+``core_clk`` mean at SS and 29.5 ps at FF. Each slice's registers arrive later
+than the top's registers that drive its inputs, by the boundary skew below.
+Both levels' timing accounts for it, and the chip sees none of it at the
+unit's ports.
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +77,17 @@ none of it at the unit's ports.
      - boundary skew, SS
      - boundary skew, FF
    * - ``u_slice0``
-     - +49.0 ps
-     - +22.7 ps
+     - +73.0 ps
+     - +32.3 ps
    * - ``u_slice1``
-     - +67.9 ps
-     - +26.3 ps
+     - +82.0 ps
+     - +36.4 ps
    * - ``u_slice2``
-     - +38.4 ps
-     - +20.7 ps
+     - +12.7 ps
+     - +8.0 ps
    * - ``u_slice3``
-     - +54.6 ps
-     - +56.2 ps
+     - +54.4 ps
+     - +33.0 ps
 
 Resets and start-up
 -------------------

@@ -53,16 +53,16 @@ scout_unit_eco,bench_cycles,16491
 scout_unit_eco,bench_sustained_from_ns,488
 scout_unit_eco,bench_sustained_slots_per_crossing,44
 scout_unit_eco,bench_sustained_to_ns,12450.4
-scout_unit_eco,cell_area_um2,2273.75
+scout_unit_eco,cell_area_um2,2536.82
 scout_unit_eco,core_area_um2,191463
 scout_unit_eco,die_area_um2,193776
 scout_unit_eco,excepted_endpoints,338
 scout_unit_eco,exceptions,10
-scout_unit_eco,hold_slack_ns,0.010801
+scout_unit_eco,hold_slack_ns,0.003457
 scout_unit_eco,max_delays_ns,10.943
 scout_unit_eco,period_ns,0.943
-scout_unit_eco,power_mw,281.488
-scout_unit_eco,setup_slack_ns,0.088865
-scout_unit_eco,synth_cells,7745
-scout_unit_eco,timed_endpoints,12916
-scout_unit_eco,wire_length_um,383851
+scout_unit_eco,power_mw,142.379
+scout_unit_eco,setup_slack_ns,0.031391
+scout_unit_eco,synth_cells,7675
+scout_unit_eco,timed_endpoints,12928
+scout_unit_eco,wire_length_um,392155

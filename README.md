@@ -23,47 +23,94 @@ database of unit-reader-1 (0c8d0c6), which unit-signoff-7 signed off (runs/).*
 Release 1.1 is in progress and is not signed off as a release. Each memory
 macro's clock is gated by the macro's own enable (the plan's Macro clock
 gates), to meet the specification's power goals over the sustained window of
-the workload: at most 40 mW for the slice and 175 mW for the unit. Since the
-last figures, the top's index reader was mended (0c8d0c6): an entry is read
-whenever the read still finds it, so an entry whose credit comes in time is no
-longer skipped, and the marker of a gap beat's resume orbit goes before later
-gap beats, so two credits end a run of overwrites on a slow receiver. The
-interface's Index link and Link protocol sections give the rules. The build
-folder was empty for these runs, so every stage of both levels was built again
-at 0c8d0c6 (runs/, "Index link mend: both levels again"). At this commit:
+the workload: at most 40 mW for the slice and 175 mW for the unit. The top's
+index reader was mended (0c8d0c6): an entry is read whenever the read still
+finds it, so an entry whose credit comes in time is no longer skipped, and the
+marker of a gap beat's resume orbit goes before later gap beats, so two
+credits end a run of overwrites on a slow receiver. The interface's Index link
+and Link protocol sections give the rules. Every stage of both levels was
+built from an empty build folder at 0c8d0c6 (runs/, "Index link mend: both
+levels again"). At this commit:
 
-- The mended reader passes the locked bench (16 runs), the new index link bench
+- The mended reader passes the locked bench (16 runs), the index link bench
   (`make index-link`, six runs, which fail on the previous reader), the
   port-trace comparison of both revisions, and the landing checks (`.ci/run`
-  on a fresh clone of 0c8d0c6 with an empty HOME).
-- The slice is signed off: `SIGNOFF PASS scout_slice`, 28 checks
-  (slice-signoff-8), setup +4.4 ps at SS, hold +8.3 ps at FF, drop 0.50%,
-  31.77 mW against the goal of 40 mW (release 1.0's slice: 66.56 mW).
-- The ECO revision's slice is signed off: `SIGNOFF PASS scout_slice_eco`, 29
-  checks (slice-eco-signoff-6), 45 cells added, 6 swapped to a faster
-  flavour, none moved, 31.81 mW. Its flavour swap now reads path slack in the
-  right unit and swaps down to the last candidate; the margins stay thin,
-  setup +0.9 ps at SS on the ring inputs and hold +2.0 ps at FF, since the
-  remaining paths have no cell left to swap.
+  on a fresh clone of 0801840 with an empty HOME).
+- Both slices pass at the release bars: `SIGNOFF PASS scout_slice`, 29
+  checks (slice-release-3), setup +4.4 ps at SS, hold +8.3 ps at FF, 31.77 mW
+  against the goal of 40 mW; `SIGNOFF PASS scout_slice_eco`, 30 checks
+  (slice-eco-release-3), 45 cells added, 6 swapped to a faster flavour, none
+  moved, setup +0.9 ps and hold +2.0 ps, 31.81 mW. The ECO slice's margins are
+  thin, since the remaining paths on the ring inputs have no cell left to
+  swap.
 - The top is signed off: `SIGNOFF PASS scout_unit`, 29 checks
-  (unit-signoff-7, layout unit-reader-1 at 0c8d0c6), setup +31.4 ps at SS,
-  hold +3.5 ps at FF, port registers within 26.6 ps of the mean (limit
-  47.15), clock slew 46.1 ps at TT (limit 60; 61.9 on unit-signoff-gate-2),
-  VDD drop 0.97%, and 142.24 mW against the goal of 175 mW (release 1.0:
-  281.4 mW over the whole run). The timing ECO's clock step moved five port
-  registers off a far leaf (74.8 ps of slew at SS) and repaired their hold
-  with 15 ps more uncertainty at the moved pins. Flat timing of the base
-  revision on the sign-offs' own extraction passes both modes at SS and FF
-  (flat-reader-1): setup +31.4 ps, hold +3.5 ps, and +13.4 to +22.6 ps into
-  the slices at FF.
+  (unit-signoff-7, a `--record` run, not at the release bars), setup +31.4 ps
+  at SS, hold +3.5 ps at FF, port registers within 26.6 ps of the mean (limit
+  47.15), clock slew 46.1 ps at TT (limit 60), VDD drop 0.97%, and 142.24 mW
+  against the goal of 175 mW (release 1.0: 281.4 mW over the whole run). The
+  timing ECO's clock step moved five port registers off a far leaf (74.8 ps of
+  slew at SS) and repaired their hold with 15 ps more uncertainty at the moved
+  pins.
+- The ECO revision's top is signed off: `SIGNOFF PASS scout_unit_eco`, 30
+  checks (unit-eco-signoff-7, a `--record` run), with placement, clock tree,
+  ports, pins and outline frozen (0 changes) and the base top's figures but
+  power, 142.38 mW, and VDD drop 0.97%.
+- Flat timing passes both modes at SS and FF: the base revision (flat-reader-1)
+  setup +31.4 ps, hold +3.5 ps, and +13.4 to +22.6 ps into the slices at FF;
+  the ECO revision (flat-eco-reader-1) setup +31.4 ps, hold +3.5 ps,
+  and +13.3 to +22.6 ps into the slices at FF.
+- The project's checks on the layouts pass (own-layout-reader-1: scan shift,
+  floorplan, SLVT share, four-state, macro clock gating), and `make views` and
+  `make model-check` pass in both revisions (views-5).
 - All power and drop figures are estimates (typical-only macro models), and
   the macros' saving rests on those models' clock energy, which charges an
   idle edge as much as an access; a compiled memory with its enable off
   draws less on an idle edge, so on silicon the saving would be smaller.
 
-The figures in the table below are release 1.0's, from commit a591c74, which
-still builds release 1.0, but for the two power rows of release 1.1. The
-figures above come from 0c8d0c6's layouts (runs/).
+The table gives the figures of the present layouts, which were all built at
+0c8d0c6 from an empty build folder (runs/, "Index link mend: both levels
+again" and "The ECO top on the mended layout"); the runs that it names ran at
+0c8d0c6 to d743d91, whose later changes are records, documents and the order of
+the sign-off runs in the Makefile. Figures that rest on the buffer and index
+macros' typical-only views are estimates.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +4.4 ps (SS), hold +8.3 ps (FF), 17,050 endpoints | slice-release-3 | met |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, the record among them | slice-release-3 | met |
+| slice routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, shorts or opens in 22,289 nets; the deck passes; LVS traced clean | slice-release-3 | met |
+| slice IR drop | at most 1% | VDD 0.501%, VSS 0.501% (estimate) | slice-release-3 | met |
+| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | own-layout-reader-1 | met |
+| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,500 of 17,500 flops, 0 wrong bits | own-layout-reader-1 | met |
+| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 6 swapped to a faster flavour; 149 nets rerouted; setup +0.9 ps (SS), hold +2.0 ps (FF) | slice-eco-release-3 | met |
+| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` (so the record was written, not compared; not at the release bars); 0 routing violations, shorts or opens in 21,872 nets; the deck passes; LVS traced clean | unit-signoff-7 | met |
+| top setup and hold, sign-off | no negative slack | setup +31.4 ps (SS), hold +3.5 ps (FF), both modes, 12,928 endpoints; the flow's final report gave +31.4 and +3.5 | unit-signoff-7, unit-reader-1 | met |
+| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 26.6 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 46.1 ps at TT | unit-signoff-7 | met |
+| top IR drop | at most 2% | VDD 0.971%, VSS 0.851% (estimate) | unit-signoff-7 | met |
+| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS, 30 checks; setup +31.4 ps (SS), hold +3.5 ps (FF); placement, clock tree, ports, pins and outline frozen (0 changes); VDD 0.972% (estimate) | unit-eco-signoff-7 | met |
+| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +31.4 ps (SS), hold +3.5 ps (FF), +13.4 ps into the slices at FF; the ECO revision +31.4 ps, +3.5 ps and +13.3 ps | flat-reader-1, flat-eco-reader-1 | met |
+| flow against sign-off | within 5 ps | base top: the flow's final report +31.4 ps (SS) and +3.5 ps (FF), as the sign-off; ECO slice: the flow's +1.2 ps of setup after the swap against the sign-off's +0.9 ps | unit-reader-1, unit-signoff-7, slice-eco-signoff-6 | met |
+| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions; the largest single port 8.6 ps (SS), since the check judges groups | views-5 (`make model-check`) | met |
+| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-3, `+test=sustained_workload` | met |
+| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; the unit 99.9% of lines (741 of 742) and 99.7% of branches, the slice 100% and 100%; 29 of 30 and 20 of 20 mutants at both levels | unit-signoff-7, slice-release-3 | met |
+| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | own-layout-reader-1 | met at placement |
+| SLVT share | at most 32% of cells | slice 14.9%, top 3.2%, both routed | own-layout-reader-1 | met |
+| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,219 standard cells a slice and 20,079 in the top, taps, fillers and decaps aside; 107,037 leaf cells linked in the flat unit | own-layout-reader-1, flat-reader-1 | met |
+| memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
+| slice power, TT, sustained window | at most 40 mW | 31.77 mW with the macro gates; the ECO slice 31.81 mW (estimates; release 1.0's slice 66.56 mW) | slice-release-3, slice-eco-release-3 | met |
+| unit power, TT, sustained window | at most 175 mW | 142.24 mW with the macro gates; the ECO revision 142.38 mW (estimates; release 1.0: 281.38 mW over the whole run) | unit-signoff-7, unit-eco-signoff-7 | met |
+
+Open at this commit, for release 1.1:
+
+- Release 1.1: `make signoff` with `--release` from an empty folder. The
+  slices pass at the release bars (slice-release-3, slice-eco-release-3);
+  the tops' sign-offs here are `--record` runs, not release runs. A top's
+  release run takes about 1 h 50 min, the two cannot run side by side in
+  47 GB, and the whole make from an empty folder takes about seven hours here.
+- Thin margins: the ECO slice's setup +0.9 ps and hold +2.0 ps, the slice's
+  setup +4.4 ps, and the top's hold +3.5 ps at FF.
+
+### Release notes, 1.0
 
 Release 1.0 is made at commit a591c74 (release-2 in
 [runs/README.rst](runs/README.rst)): `make -j3 signoff SIGNOFF_FLAGS=--release`
@@ -98,22 +145,6 @@ end: one takes about seven hours here (the slice's flow about 1 h, the top's
 as each takes about 30 GB of the 47), and release 1.0 rests on the two makes
 above in one build folder.
 
-Open at this commit, for release 1.1:
-
-- The ECO revision's top on this layout: its sign-off ran beside the base
-  top's and was ended by the kernel's OOM killer (it ran at a raised OOM
-  score on purpose, so that the base top's run went on), so
-  `scout_unit_eco` has no sign-off at 0c8d0c6, and flat timing of the ECO
-  revision, which reads that run's folder, has not run.
-- Release 1.1 (`make signoff` with `--release` from an empty folder,
-  `make views`, `make model-check`). The layouts here were built from an
-  empty folder by several makes at 0c8d0c6 (runs/), not by one
-  `make signoff`.
-- Thin margins: the ECO slice's setup +0.9 ps and hold +2.0 ps, the slice's
-  setup +4.4 ps, and the top's hold +3.5 ps at FF.
-
-### Release notes, 1.0
-
 - Both revisions, the base and the pT-zero ECO, are signed off at both levels
   and handed off by `make views` (GDS, LEF, Liberty at SS, TT and FF, netlists,
   SPEF, SDC of both modes, manifest), with integration notes in
@@ -124,34 +155,8 @@ Open at this commit, for release 1.1:
   ECO slice's setup +2.1 ps, and flat hold +2.1 ps into `u_slice3` at FF. See
   the known limits below.
 
-Figures that rest on the buffer and index macros' typical-only views are
-estimates.
-
-| target | specification | measured | run | state |
-|---|---|---|---|---|
-| slice setup and hold after routing, sign-off, SS and FF, 5% OCV, 28 ps uncertainty | no negative slack | setup +3.6 ps (SS), hold +6.5 ps (FF), 17,018 endpoints | slice-release-2 | met |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | slice-release-2 | met |
-| slice routing, DRC, LVS | no marker beyond a stock block's | 0 router-check markers, 0 deck markers, LVS traced clean | slice-release-2 | met |
-| slice IR drop | at most 1% | VDD 0.576%, VSS 0.555% (estimate: typical-only macro power) | slice-release-2 | met |
-| slice scan | every flop in a chain, shift passes | 4 chains of 958 to 959 flops, 3,833 of 3,833 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-2 | met |
-| top scan | the slices' chains on their own top ports; shift passes | 18 chains, 17,498 of 17,498 flops, 0 wrong bits | `scripts/scan_shift.sh`, release-2 | met |
-| ECO: pT-zero rule, slice | signed off with the same limits; at most 150 cells added or moved; placement and clock tree frozen | SIGNOFF PASS at the release bars, 30 checks; 45 cells added, 0 moved, 2 swapped to a faster flavour; 175 nets rerouted; setup +2.1 ps, hold +3.4 ps | slice-eco-release-2 | met |
-| top routing and whole sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, the record among them; 0 router markers, 0 deck markers, LVS traced clean | unit-release-2 | met |
-| top setup and hold, sign-off | no negative slack | setup +88.7 ps (SS), hold +10.8 ps (FF), both modes, 12,916 endpoints; the flow's final report gave +88.8 and +10.8 | unit-release-2 | met |
-| top clocks | port registers within 5% of the period of the mean; clock slew at most 60 ps at TT | port registers within 33.7 ps of the mean at SS (limit 47.15, 0 of 1,070 over); clock slew 58.2 ps at TT | unit-release-2 | met |
-| top IR drop | at most 2% | VDD 1.997%, VSS 1.751% (estimate) | unit-release-2 | met |
-| ECO revision of the top | signed off around the revised slice | SIGNOFF PASS at the release bars, 31 checks; setup +88.9 ps (SS), hold +10.8 ps (FF); placement, clock tree, ports and pins frozen; VDD 1.998% (estimate) | unit-eco-release-2 | met |
-| flat timing across the hierarchy | no negative slack, both modes, SS and FF, both revisions | setup +70.7 ps (SS), hold +2.1 ps (FF) into u_slice3; the ECO revision +70.9 ps and +2.1 ps | flat-release-2, flat-eco-release-2 | met |
-| flow against sign-off | within 5 ps | base top: within 0.1 ps at SS and FF (release-1); ECO slice: the flow's -3.8 ps against the sign-off's -3.2 ps before the swap | unit-release-1, slice-eco-release-1 (the layouts of release-2) | met |
-| unit timing model against the unit | port slack within a stated margin at SS and FF | every port group within 8 ps at SS and 5 ps at FF in both revisions; the largest single port 8.2 ps (SS) | views-4 (`make model-check`) | met |
-| sustained occupancy | at least 44.0 slots a crossing | 44.0 | slice-release-2, `+test=sustained_workload` | met |
-| testbench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | every run passes; 99.9% lines, 99.7% branches; 30 of 30, 20 of 20 | unit-release-2 | met |
-| slice utilisation with macros | 46% at RTL freeze | 46.7% at global placement, 50.4% routed | `scripts/check_floorplan.py`, release-2 | met at placement |
-| SLVT share | at most 32% of cells | slice 12.8%, top 4.2%, both routed | `scripts/vt_share.tcl`, release-2 | met |
-| cells | about 109,000 placed; estimates 23,000 a slice and 17,000 top | 21,909 a slice placed; 105,285 leaf cells in the unit | slice-release-2, flat-release-2 | met |
-| memory macros | 34 | 34 (8 a slice, 2 index) | floorplan | met |
-| slice power, TT, sustained window (release 1.1) | at most 40 mW | 31.77 mW with the macro gates, on a slice with SIGNOFF PASS (0c8d0c6); release 1.0's slice 66.56 mW (estimates) | slice-signoff-8, slice-before-1 | met |
-| unit power, TT, sustained window (release 1.1) | at most 175 mW | 142.24 mW with the macro gates (estimate), on a unit with SIGNOFF PASS (0c8d0c6); release 1.0: 281.38 mW over the whole run | unit-signoff-7, unit-release-2 | met in the base revision; the ECO top not signed off at 1.1 |
+Release 1.0's table of figures is in the README at a591c74, and its runs in
+runs/ (release-1 and release-2).
 
 The RTL is frozen at commit 3ddb9c1 (specification, section RTL freeze), with
 changes since in the top's index reader, for design review finding L4
@@ -270,25 +275,27 @@ Known limits of the layout and the flow:
   beyond +0.9 ps, because no cell is left to swap on them. The ECO top keeps the base top's routing, and the
   blockages over the slices keep the two apart.
 - The IR figures rest on the typical-only macro views and on the analysis's
-  model of each slice as one current source at the middle of its M6 pins. The
-  top's VDD drop is 0.003% inside its limit and its clock slew 1.8 ps inside
-  its limit (unit-release-2), so neither the grid nor the clock tree has
-  room for change.
+  model of each slice as one current source at the middle of its M6 pins. On
+  the present layout the top's VDD drop is 0.97% (limit 2%) and its clock
+  slew 46.1 ps at TT (limit 60 ps; unit-signoff-7); release 1.0's top, without
+  the macro clock gates, had 0.003% and 1.8 ps to spare.
 - Flat timing's hold margin into the slices rests on the top's timing ECO,
   which repairs those paths through the slice's model to 25 ps and then routes
-  every signal net of the top again; flat-5 found +13.8 ps there, and
-  flat-release-2 +2.1 ps into u_slice3, on the release build's slice.
-- `make views` and `make model-check` ran on the release build (views-4),
-  whose tops unit-release-2 and unit-eco-release-2 signed off. The unit's
-  late and early models read in place of the unit give each port group's
-  worst slack within 8 ps of the unit's own at SS and 5 ps at FF in both
-  revisions; the largest single port differs by 8.2 ps (ring_cmd_wdata[26]
-  setup at SS), since the check judges groups. The rest is the input drivers'
-  transition, which single-valued setup and hold times cannot follow.
+  every signal net of the top again; flat-5 found +13.8 ps there,
+  flat-release-2 +2.1 ps into u_slice3 on release 1.0's slice, and
+  flat-reader-1 +13.4 ps on the present layouts.
+- `make views` and `make model-check` ran on the present layouts (views-5).
+  The unit's late and early models read in place of the unit give each port
+  group's worst slack within 8 ps of the unit's own at SS and 5 ps at FF in
+  both revisions; the largest single port differs by 8.6 ps (ring_cmd_addr[6]
+  setup at SS; 8.2 ps on release 1.0's layout, views-4), since the check
+  judges groups. The rest is the input drivers' transition, which
+  single-valued setup and hold times cannot follow.
 - A whole `make -j3 signoff` from an empty build takes about seven hours
   here, so release 1.0 rests on two makes in one build folder (release-1 from empty, release-2);
   the two tops' sign-offs, 1 h 30 min to 1 h 50 min each, cannot run side by
-  side in 47 GB.
+  side in 47 GB, and a top's run reads its slice's sign-off folder, so it
+  waits for that slice's run.
 
 ## Layout of the repository
 
