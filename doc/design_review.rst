@@ -243,8 +243,8 @@ first version sent a marker after every gap beat.
        marker, but a writer that overtakes again after the gap beat has left
        brings a second gap beat first.
      - medium
-     - The interface describes a run of gap beats that ends with the marker;
-       the bench's receiver accepts it.
+     - The marker goes next, with the orbit in which reading then resumes,
+       and the new gap beat follows it.
      - ``+test=index_credits``
    * - G3
      - The interface did not say that a marker's first beat waits for two
@@ -267,8 +267,13 @@ first version sent a marker after every gap beat.
      - Right after a lap, while credits come back one at a time, later gap
        beats go ahead of the waiting marker (47 in ``index_credits``).
      - low
-     - Accepted and stated in the interface.
-     - ``+test=index_credits``
+     - Reversed: once the link has held two credits since its load, later
+       gap beats wait behind the marker, because otherwise they never ended
+       on two credits with a round trip near the crossing period.
+     - The slow receivers of ``make index-link`` (``slow24``, ``slow25``,
+       ``slow30`` and ``slow_full25``: two credits, each back 24, 25 or 30
+       cycles after its beat once the writer has lapped the reader), which
+       must send an entry at least every two crossings over their last 300
    * - G6
      - The model cancelled a started marker on an overwrite, which the RTL never
        does; reachable only through a credit load of 0 in the first beat's
